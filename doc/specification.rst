@@ -1,0 +1,370 @@
+PSEL specification
+==================
+
+PSEL is the Brotli parse selector of the web-content accelerator. The chip
+carries two PSEL subsystems, each between the match finder (north) and the
+entropy coder (south). Six engines each take one input position per cycle at
+1.25 GHz and choose, by estimated bit cost, between a literal and one of the
+position's candidate copies. A subsystem therefore carries 7.5 GB/s. The
+ports, registers, records and parse rules are given in *PSEL interface*.
+This document gives the structure, clocking, floorplan, power and sizes, and
+derives the main figures. *PSEL engine pipeline* gives the engine's stages.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+   * - top
+     - ``psel_top``
+     - 1
+     - ``signoff/psel_top.toml``
+   * - engine partition
+     - ``psel_engine``
+     - 6, ``u_eng0`` to ``u_eng5``
+     - ``signoff/psel_engine.toml``
+
+The top is flat standard cells around six instances of one hardened engine.
+Engine i sits in row i/2 (row 0 is north) and column i%2 (column 0 is west).
+West-column engines are placed mirrored about the y axis (MY), east-column
+engines unmirrored (R0), so that every engine's pin edge faces the spine. One
+engine GDS, LEF and Liberty view per corner serve all six instances.
+
+``SLOTS``, the number of candidate slots scored per position, is a
+localparam of ``psel_pkg``. It is 6, chosen at the first synthesis by the
+rule in `Sizing`_. The top instantiates the engine with no parameter
+override.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``clk``
+     - ``clk``
+     - 0.8 ns
+     - engines, dispatcher, table broadcast, collector
+   * - ``aclk``
+     - ``aclk``
+     - 1.6 ns
+     - AXI4-Lite slave and register file
+
+``clk`` is the DDR5-5000 controller's DFI clock at 1:2. ``aclk`` is ``clk``
+divided by two outside the subsystem, with its rising edges on every second
+rising edge of ``clk`` at the ports. Both clocks are created on their ports
+with aligned waveforms and timed together, so paths between them are
+ordinary synchronous paths with a 0.8 ns relation. There are no synchronizers
+and no asynchronous inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``scan_en`` = 0
+     - ``clk`` 0.8 ns, ``aclk`` 1.6 ns
+   * - ``shift``
+     - none; ``scan_en`` is timed to every SE and TE pin within 3 ns
+     - both 10 ns
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 24 ps
+setup and 8 ps hold uncertainty and a 5% derate on cells and nets, 10% on
+the SRAM arcs, which have only a typical view.
+
+Resets
+------
+
+``rst_n`` (on ``clk``) and ``aresetn`` (on ``aclk``) are synchronous and
+active low, and each can be asserted alone. Their effects, minimum lengths
+and the one-cycle lag at the ports are given in *PSEL interface*, section
+Resets. ``rst_n`` is registered once at the top and once more beside each
+engine, and once inside the engine. Its minimum length of 16 cycles covers
+these three registers, the root gate's enable register, the collector's
+credit restart and four cycles of beats and credits in flight on the south
+link, with margin. Each engine's root clock gate is forced open while the
+engine's reset is asserted, so the reset reaches every register below it.
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``psel_intake``
+     - intake buffer of 8 positions under credits, window check, choice of
+       the first ``SLOTS`` valid candidates, long distance codes, copy codes
+       and extra bits
+   * - ``psel_litcost``
+     - context from the two previous bytes, context map, literal cost read
+       and cluster select
+   * - ``psel_cmdcost``
+     - insert-and-copy row read, per-slot copy-code select, distance-code
+       cost reads, short-code costs in registers
+   * - ``psel_scorer``
+     - short-code differences, per-outcome gains and best slots, the lazy
+       estimate, the decision and the last-distance ring
+   * - ``psel_cmdbuild``
+     - command records, open insert run in the insert buffer, literal
+       records
+   * - ``psel_engine``
+     - the units, table-write decode, root clock gate
+
+The only recurrence across positions is the decision: the ring, the insert
+run and the count of covered positions. It is closed in one cycle by
+speculation over the two decisions that are still pending when a position's
+costs are summed. A copy at the position just before covers the position, so
+only a length-2 copy two positions before can change the ring that a scored
+position sees. With the unchanged ring at insert runs 0, 1 and the run that
+follows if the pending positions become literals, that is ``SLOTS`` + 3
+outcomes, 9 at ``SLOTS`` = 6, within the plan's bound of 2 ``SLOTS`` + 3.
+The lazy estimate uses long distance codes and insert code 0, so it does not
+depend on any pending decision and adds one compare to the decision cycle.
+
+Every engine port is registered inside the engine and again in the spine
+beside it. The engine's port budgets are therefore one short register to
+register path for every one of the six instances.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - words x bits
+     - per engine
+     - size (um)
+   * - literal cost, 16 clusters x 8 bits per byte value
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 1
+     - 16.72 x 84.00
+   * - insert-and-copy cost, one row per insert code
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1
+     - 33.25 x 46.80
+   * - distance-code cost, one copy per slot
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - ``SLOTS``
+     - 16.72 x 21.60
+   * - open insert run
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 1
+     - 16.72 x 42.00
+
+That is 9 SRAMs and 5,830 um2 of macro area per engine, and 54 in the
+subsystem. All are single-port with a one-cycle read (218 ps from the clock
+in the kit's view), behind the wrappers ``psel_sram_*``. The kit ships no
+model for ``fakeram7_128x64`` and ``fakeram7_64x256``, so the project has its
+own, with the LEF's pins. The cost tables are written only while the engine
+has no stream. The insert buffer gathers eight literals in a word register
+and writes one word per eight literals, so the literal lane's reads use the
+other cycles.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``psel_dispatch``
+     - input register per link at the north pins (N0), crossbar with the
+       binding rules and per-engine round-robin, a register beside each
+       engine (N1), intake credits, open and busy state, root gate enables
+   * - ``psel_bcast``
+     - table port framing, load state per engine, write pipeline to every
+       engine (one register per row)
+   * - ``psel_collect``
+     - a register beside each engine (C0), per-engine buffers and credits
+       for each lane, packing of up to four records per beat (C1), south
+       credits, output register at the south pins (C2)
+   * - ``psel_regfile``
+     - AXI4-Lite slave, registers
+
+Every engine port is registered in the spine beside its engine, on both
+sides. The long crossings of the subsystem run between top registers (N0 to
+N1 and C0 to C1, up to about 270 um) and get a full cycle each.
+
+Latency and throughput
+----------------------
+
+A position's command leaves the engine at most 12 cycles after the position
+enters it, planned at 10 (*PSEL engine pipeline*). The top adds N0 and N1
+before the engine and C0, C1 and C2 after it, 17 cycles in all against the
+limit of 18.
+
+Each engine takes one position per cycle while its output lanes have credit,
+and a new stream can follow the previous one on its engine in the next
+cycle. Six links at one byte per cycle and 1.25 GHz give 7.5 GB/s. The
+intake buffer of 8 positions and the 8 credits of each output lane cover the
+credit round trips (about five cycles) at full rate.
+
+The south link carries four records per cycle. A stream of copies of length
+2 needs one record per two positions, three records per cycle over six
+engines. A literal followed by a copy of length 2, repeated, needs a command
+and a literal record per three positions, four records per cycle, which is
+the whole link; such streams run at the rate of the south credits. Literal
+runs need one record per seven bytes.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is about 196 x 98 um (2:1). Its outline is sized so that the
+routed engine sits at 63% utilization of cells, taps and macros over the
+core, taking the routed cell area as 1.2 times the synthesized area until it
+is measured. Signals and power use M1 to M6, with the supply pins on M6. The
+signal pins lie on the west edge (in R0, the spine side) on M4 and M6.
+
+Every SRAM signal pin lies on M4 at the macro's left edge, and M1 to M4 are
+blocked over the macro, so no SRAM can stand behind another. The nine SRAMs
+need 302 um of pin edge. They stand in four single-deep columns in two
+facing pairs, the right column of each pair mirrored so that the pins face
+each other across the logic between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - left column (R0)
+     - right column (MY)
+     - logic between
+   * - scoring
+     - ``fakeram_256x128``
+     - three ``fakeram7_128x64``
+     - scorer, cluster select
+   * - command
+     - ``fakeram7_64x256`` and one ``fakeram7_128x64``
+     - ``fakeram_256x64`` and two ``fakeram7_128x64``
+     - command cost, command builder
+
+The columns take about 84 um of the width. The packing is scripted from a
+transitive closure graph ("TCG: A Transitive Closure Graph-Based
+Representation for General Floorplans", section III) with the plan's edge
+constraints as fixed horizontal and vertical relations. Room is left at each
+SRAM's pins for hold buffers.
+
+Top
+~~~
+
+The top is about 492 x 330 um (3:2). The engines stand in two columns of
+three. The spine, about 92 um wide, is what the outline leaves between the
+columns. It holds the dispatcher at its north end, the broadcast and
+register file in the middle and the collector at its south end. Channels
+between engine rows and at the north and south edges are at most 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - place
+   * - north (``candN_*``)
+     - over the spine and the inner part of the north channel, M5 and M7
+   * - south (``cmd_*``)
+     - over the spine at the south edge
+   * - control (``s_axil_*``, ``aresetn``)
+     - west edge at the channel between rows 1 and 2
+   * - tables (``tbl_*``)
+     - west edge at the channel between rows 0 and 1
+   * - clocks
+     - south edge of the spine
+
+The top routes signals on M2 to M7 and has its power straps on M8 and M9,
+with M7 straps where they land on the engines' M6 pins.
+
+Clock tree and power
+--------------------
+
+The ``clk`` tree runs up the spine from the south edge. It feeds each
+engine's ``clk`` pin and the top's registers, balanced against the engines'
+internal latency. Each engine's root gate, inside the engine at its ``clk``
+pin, is enabled by ``clk_en`` from the dispatcher. It closes only when the
+engine is not busy and no table load is pending, and is open during reset.
+Synthesis adds register-level gates below it. Every clock gate has its test
+enable on ``scan_en``. The ``aclk`` tree is built to the insertion delay of
+the ``clk`` registers beside the register file.
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - item
+     - limit
+     - engine
+     - top
+   * - clock insertion delay, over both levels and clocks
+     - 650 ps
+     - 300 ps
+     - 350 ps
+   * - clock skew, over both levels
+     - 120 ps
+     -
+     -
+   * - static IR drop per rail
+     - 3%
+     - 0.5%
+     - 2.5%
+   * - SLVT share of cells
+     - 32%
+     - 32%
+     - 32%
+
+The top is fed from the chip's bump lattice, VDD and VSS each on a 50 um
+square pitch offset by half a pitch. The source points are the M9 strap
+points within each bump's 16 um pad. For IR each SRAM counts as 3 mW, and
+the 256x128 as 5 mW. With all engines idle, only the top's trunk up to the
+engine roots, the register file, the north ready logic and the south credit
+counter keep switching, and standard-cell power is then at most 15% of full
+load.
+
+Scan
+----
+
+Every flop is a mux-D scan flop with a synchronous reset, because the kit's
+scan flops have no asynchronous reset. Flops are swapped after the
+floorplan and stitched by location after global placement. The engine has 8
+chains. The top has 8 chains of its own on ``clk`` and one on ``aclk``, and
+no chain mixes clocks. All 57 chains come out to the top's ``scan_in`` and
+``scan_out`` ports.
+
+Sizing
+------
+
+Cells are counted at the first synthesis. ``SLOTS`` is then the value from 2
+to 8 that brings the subsystem nearest 276,000 cells and 54 SRAMs, taking
+the sum of the two relative errors. An engine holds 3 + ``SLOTS`` SRAMs, so
+only ``SLOTS`` = 6 gives 54, and a step of ``SLOTS`` changes the SRAM error
+by 11%. The cell counts and the choice are recorded in runs/.
+
+Verification
+------------
+
+The Python reference model (``model/psel_model.py``) follows the parse rules
+of *PSEL interface* and writes the test vectors with their expected records
+into tests/cases/. Each level's testbench reads them and checks every record
+on the engine's lanes and in the south beats. The runs of each testbench
+and what they cover are listed in *PSEL design review*. The testbenches
+print the latency figures from their uncontended latency runs and the
+throughput figure from the top's workload run, with all six links offered a
+position every cycle, tables resident and south credits returned at once.
