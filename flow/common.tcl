@@ -1,0 +1,60 @@
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "."}]
+set flow_dir [file dirname [file normalize [info script]]]
+
+# layers
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers {M4 M6}
+
+# standard cells
+set vt_tags {R L SL}
+set cell_lefs [lmap vt $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set cell_gds [lmap vt $vt_tags { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set fill_cells [concat {*}[lmap vt $vt_tags {
+    lmap size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $size _ASAP7_75t_ $vt }
+}]]
+set hold_buffer BUFx2_ASAP7_75t_R
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# the kit's congestion bars, flops without a scan twin, latches and unswapped scan flops stay out of every step
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# corners
+set corners {SS TT FF}
+set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach corner $corners {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        dict for {group date} $liberty_dates {
+            set name asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib
+            lappend files [lindex [glob $platform_dir/lib/NLDM/$name $platform_dir/lib/NLDM/$name.gz] 0]
+        }
+    }
+    set cell_libs($corner) $files
+}
+
+# memories
+set sram_masters {fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
+set sram_lefs [lmap name $sram_masters { file join $platform_dir lef $name.lef }]
+set sram_libs [lmap name $sram_masters { file join $platform_dir lib NLDM $name.lib }]
+
+# reads every corner's Liberty, the SRAMs' typical view included, into one session
+proc read_corners {{corner_list {}}} {
+    if {$corner_list eq {}} { set corner_list $::corners }
+    define_corners {*}$corner_list
+    foreach corner $corner_list {
+        foreach file [concat $::cell_libs($corner) $::sram_libs $::extra_libs] { read_liberty -corner $corner $file }
+    }
+}
+set extra_libs {}
+
+# wire values
+proc set_wire_values {} {
+    source $::platform_dir/setRC.tcl
+    # the platform prices clock wires at 51 ohm/um; the tree is routed on M4 to M6, so take M5
+    set_wire_rc -clock -layer M5
+}

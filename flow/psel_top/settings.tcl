@@ -1,0 +1,40 @@
+set design psel_top
+set engine_master psel_engine
+set engine_views [file join [file dirname $build_dir] $engine_master views]
+set engine_lef [file join $engine_views $engine_master.lef]
+set constraints [file join [file dirname $flow_dir] constraints psel_top.func.sdc]
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+proc read_libraries {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::engine_lef
+}
+
+proc read_timing {{corner_list {SS FF}}} {
+    define_corners {*}$corner_list
+    foreach corner $corner_list {
+        foreach file $::cell_libs($corner) { read_liberty -corner $corner $file }
+        read_liberty -corner $corner [file join $::engine_views ${::engine_master}_$corner.lib]
+    }
+}
+
+proc open_stage {previous {corner_list {SS FF}}} {
+    if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+    read_timing $corner_list
+    read_db [file join $::build_dir $previous.odb]
+    read_sdc $::constraints
+    # the flow times shift paths too, so that hold repair reaches every scan input
+    unset_case_analysis [get_ports scan_en]
+    set_wire_values
+    set_dont_use $::dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+    write_db [file join $::build_dir $stage.odb]
+    write_def [file join $::build_dir $stage.def]
+}

@@ -1,0 +1,7 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_lef $tech_lef
+set extra_lefs [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}]
+foreach lef [concat $cell_lefs $sram_lefs $extra_lefs] { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}] $::env(PICTURE_PNG)

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Outline of psel_top and the places of its six engines, from the engine's LEF."""
+
+import argparse
+import json
+import math
+import re
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+GRID = 0.001
+
+
+def snap(value, step, up=False):
+    count = value / step
+    count = math.ceil(count - 1e-9) if up else math.floor(count + 1e-9)
+    return round(count * step, 3)
+
+
+def engine_size(lef_path, master):
+    text = open(lef_path).read()
+    body = re.search(rf"MACRO\s+{master}\b(.*?)END\s+{master}\b", text, re.S)
+    if not body:
+        raise SystemExit(f"{lef_path}: no MACRO {master}")
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body.group(1))
+    return float(size.group(1)), float(size.group(2))
+
+
+def outline(width, height, channel, edge, aspect, inset):
+    # heights in whole rows, so the engines sit on row boundaries
+    channel = snap(channel, ROW_HEIGHT)
+    inset = snap(inset, ROW_HEIGHT)
+    engine_rows = math.ceil(height / ROW_HEIGHT - 1e-9)
+    die_height = round(3 * engine_rows * ROW_HEIGHT + 4 * channel, 3)
+
+    # the spine takes what the aspect ratio leaves between the columns
+    edge = snap(edge, SITE_WIDTH)
+    column = snap(width, SITE_WIDTH, up=True)
+    spine = snap(aspect * die_height - 2 * edge - 2 * column, SITE_WIDTH)
+    if spine <= 0:
+        raise SystemExit("the outline leaves no spine between the engine columns")
+    core = [edge, inset, edge + 2 * column + spine, die_height - inset]
+    die = [0.0, 0.0, round(core[2] + edge, 3), die_height]
+
+    places = {}
+    for index in range(6):
+        row, col = divmod(index, 2)
+        x = edge if col == 0 else round(edge + column + spine, 3)
+        y = round(die_height - (row + 1) * (channel + engine_rows * ROW_HEIGHT), 3)
+        places[index] = {"x": x, "y": y, "orient": "MY" if col == 0 else "R0", "row": row, "column": col}
+
+    rows = [round(die_height - r * (channel + engine_rows * ROW_HEIGHT), 3) for r in range(4)]
+    channels = [[round(top - channel, 3), top] for top in rows]
+    return {
+        "die": die,
+        "core": [round(value, 3) for value in core],
+        "engine": [width, height],
+        "spine": [round(edge + column, 3), round(edge + column + spine, 3)],
+        "channels": channels,
+        "places": places,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", required=True, help="the engine's abstract")
+    parser.add_argument("--master", default="psel_engine")
+    parser.add_argument("--channel", type=float, default=8.64, help="channel height between engine rows and at the north and south edges, um")
+    parser.add_argument("--edge", type=float, default=4.0, help="room between the engine columns and the west and east edges, um")
+    parser.add_argument("--aspect", type=float, default=1.5, help="width over height of the outline")
+    parser.add_argument("--inset", type=float, default=0.54, help="distance of the rows from the north and south edges, um")
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    if args.channel > 12.0:
+        raise SystemExit("channels are at most 12 um")
+    width, height = engine_size(args.lef, args.master)
+    plan = outline(width, height, args.channel, args.edge, args.aspect, args.inset)
+    with open(args.json, "w") as stream:
+        json.dump(plan, stream, indent=1)
+
+    lines = [
+        f"set die_area {{{' '.join(f'{v:.3f}' for v in plan['die'])}}}",
+        f"set core_area {{{' '.join(f'{v:.3f}' for v in plan['core'])}}}",
+        f"set spine {{{' '.join(f'{v:.3f}' for v in plan['spine'])}}}",
+        "set engine_places {",
+    ]
+    for index, place in plan["places"].items():
+        lines.append(f"    {index} {{{place['x']:.3f} {place['y']:.3f} {place['orient']}}}")
+    lines.append("}")
+    with open(args.tcl, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    die = plan["die"]
+    spine = plan["spine"]
+    print(f"outline {die[2]:.3f} x {die[3]:.3f} um ({die[2] / die[3]:.3f}:1), spine {spine[1] - spine[0]:.3f} um, "
+          f"channels {plan['channels'][0][1] - plan['channels'][0][0]:.3f} um")
+
+
+if __name__ == "__main__":
+    main()
