@@ -173,8 +173,7 @@ module psel_cmdbuild
   end
 
   // insert buffer writes
-  // Every run starts on a fresh word, so a run of 2048 bytes fits the 256 words and the
-  // last word of a run is written when the run closes.
+  // every run starts on a fresh word, so a run of 2048 bytes fits the 256 words
   logic append;
   logic [2:0] lane;
   logic close_run;
@@ -288,9 +287,6 @@ module psel_cmdbuild
   );
 
   // words on hand for the literal records
-  // A record starts at the offset in the first word. It ends the run when the run's bytes
-  // from there are seven or fewer, and then the words of the run are dropped; otherwise it
-  // takes seven bytes.
   logic [63:0] hold_data [HOLD];
   logic [HOLD-1:0] hold_last;
   logic [3:0] hold_bytes [HOLD];
@@ -376,12 +372,10 @@ module psel_cmdbuild
   end
 
   // stalls of the decision
-  // The stall is registered. It allows the position of the next cycle to decide only if its
-  // records, run and word fit behind those of the position deciding now, counted as they
-  // are and with the position after them taken at its largest. That position writes a word
-  // only if its run does not start on a fresh word or it is the last of its stream. A word
-  // read in the next cycle is counted as free. The words of the open run alone never stall it, because that
-  // run ends by itself at 256 words.
+  // the stall is registered. it counts what the deciding position adds as it is, and the
+  // next one at its largest, except that it writes a word only when its run is not on a
+  // fresh word or it ends its stream. the open run alone never stalls, because it ends by
+  // itself at 256 words.
   logic fire_full;
   logic fire_closes;
   logic fire_close;

@@ -36,13 +36,16 @@ module psel_engine
   assign scan_out = '0;
 
   // reset and root clock gate
-  // The reset register runs on the free clock, and the gate is held open while the reset
-  // is asserted, so the engine is cleared even when clk_en is low.
+  // the reset registers run on the free clock and the gate is open while the reset is
+  // asserted, so the engine is cleared even with clk_en low. the ports open one edge after
+  // the logic leaves reset.
   logic rst_nq;
+  logic ports_open;
   logic gclk;
 
   always_ff @(posedge clk) begin
     rst_nq <= rst_n;
+    ports_open <= rst_nq;
   end
 
   psel_clkgate u_clkgate (
@@ -65,7 +68,7 @@ module psel_engine
   logic lit_credit;
 
   always_ff @(posedge gclk) begin
-    if (!rst_nq) begin
+    if (!rst_nq || !ports_open) begin
       in_valid <= 1'b0;
       table_valid <= 1'b0;
       cmd_credit <= 1'b0;
@@ -89,8 +92,8 @@ module psel_engine
   end
 
   // table write decode
-  // Rows are written when their last word arrives, with the latest words taken for the
-  // other addresses of the row.
+  // a row is written with its last word, together with the latest words held for its
+  // other addresses
   logic lit_write;
   logic lit_low;
   logic [63:0] lit_hold;

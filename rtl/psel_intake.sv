@@ -71,8 +71,8 @@ module psel_intake
   assign param_now = in_first ? in_param : param_latched;
   assign pos = in_first ? '0 : pos_count;
 
-  // The first position of a stream has no valid candidate, so the window mask can be
-  // latched with it. Link and window bits are only used with the first position.
+  // the first position of a stream has no valid candidate, so the window mask is latched
+  // with it. link and window bits are used only with the first position.
   always_ff @(posedge clk) begin
     if (in_valid & in_first) begin
       param_latched <= in_param;
@@ -101,8 +101,8 @@ module psel_intake
   logic [CANDS-1:0][LEN_W-1:0] cand_len;
   position_t arrival;
 
-  // The window holds distances up to 2^WBITS - 16: no bit above the window, and not all
-  // window bits above the lowest four set while one of those four is.
+  // a distance is in the window when no bit lies above it and the bits above the lowest
+  // four are not all set while one of those four is
   logic [CANDS-1:0] in_window;
 
   for (genvar k = 0; k < CANDS; k++) begin : g_cand
@@ -184,9 +184,9 @@ module psel_intake
   end
 
   // stage moves
-  // A stage moves when a new position enters, or when a last position at it or behind it
-  // must reach the decision. Positions of a stream that has not ended hold, so they stay
-  // adjacent and only streams are separated by bubbles.
+  // a stage moves when a position enters, or when a last position at it or behind it must
+  // reach the decision. positions of an unfinished stream hold, so they stay adjacent and
+  // bubbles lie only between streams.
   logic [STAGES:1] flush;
   position_t stage [STAGES:1];
 
@@ -250,8 +250,8 @@ module psel_intake
   end
 
   // long distance code and its cost read
-  // The read is repeated while the distance stage holds, because the macro output is
-  // only valid in the cycle after a read.
+  // the read is repeated while the distance stage holds, because the macro output is valid
+  // only in the cycle after a read
   dist_code_t [SLOTS-1:0] long2;
   logic [SLOTS-1:0][8:0] code3;
   logic [SLOTS-1:0][4:0] bits3;

@@ -266,8 +266,8 @@ package psel_pkg;
   endfunction
 
   // short distance codes: bit 0 equal, then -1, +1, -2, +2, -3, +3
-  // The distances are split into blocks of four, so the difference is known from the blocks
-  // being equal or adjacent and from the two low bits.
+  // the difference follows from blocks of four being equal or adjacent and from the two low
+  // bits, without a subtraction
   function automatic logic [6:0] ring_near(input logic [DIST_W-1:0] distance, input logic [DIST_W-1:0] entry);
     logic same;
     logic above;

@@ -108,7 +108,7 @@ module psel_scorer
   end
 
   // gains with insert codes 0 and 1
-  // The estimate term takes the distance cost read last, after the other terms.
+  // the estimate term takes the distance cost last, because its read arrives last
   gain_t term_early [SLOTS];
 
   always_comb begin
@@ -178,10 +178,9 @@ module psel_scorer
   end
 
   // row read for the assumed run
-  // The run assumes that the undecided positions ahead in the same stream are literals,
-  // except those that a decided copy already covers. It is formed for the position that
-  // will be in the short stage next cycle: three positions ahead of it are undecided when
-  // the pipeline moves, two when it holds.
+  // the run takes the undecided positions ahead in the stream as literals, except those
+  // already covered. it is formed for the position in the short stage next cycle, which has
+  // three undecided positions ahead when the pipeline moves and two when it holds.
   logic [1:0] cover3;
   logic [1:0] cover2;
   logic [3:0][4:0] code_ahead;
@@ -207,10 +206,9 @@ module psel_scorer
   end
 
   // ring comparisons
-  // They are made one stage early against the ring that the decision of this cycle leaves,
-  // which is the ring three positions back when the position enters the short stage, and
-  // against the distances of the position that will then be two back. The entries are
-  // compared before the push is known, and the push only selects among the results.
+  // made one stage early against the ring that this cycle's decision leaves, which is the
+  // ring three back once the position is in the short stage, and against the position that
+  // is then two back. the push of this cycle only selects among the results.
   logic [3:0][DIST_W-1:0] ring_after;
   logic use_ring;
   logic shift;
@@ -300,8 +298,7 @@ module psel_scorer
   end
 
   // best slot and copy choice of every outcome
-  // The distance cost is taken off inside each comparison, so every comparison is one sum
-  // of four terms and no gain is formed first.
+  // the distance cost is taken off inside each comparison, so no gain is formed first
   typedef logic signed [GAIN_W+1:0] wide_t;
 
   logic estimate_ok;

@@ -9,7 +9,7 @@ module fakeram7_128x64 (
 
   logic [63:0] mem [128];
 
-  // read data is unknown after a cycle without ce_in, as in the macro's view
+  // read data is unknown after a cycle without ce_in
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

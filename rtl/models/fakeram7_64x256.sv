@@ -9,7 +9,7 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [64];
 
-  // read data is unknown after a cycle without ce_in, as in the macro's view
+  // read data is unknown after a cycle without ce_in
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
