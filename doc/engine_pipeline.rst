@@ -121,7 +121,7 @@ is scored.
      - a copy of length 2 at *p* - 2 with slot *j* and a distance code other
        than 0
 
-That is ``SLOTS`` + 3 outcomes, 9 at ``SLOTS`` = 6. A copy of length 2 at
+That is ``SLOTS`` + 3 outcomes, 8 at ``SLOTS`` = 5. A copy of length 2 at
 *p* - 3 covers *p* - 2, which therefore cannot be a copy itself, and the
 literal at *p* - 1 then opens a run of 1. For the first three positions of a
 stream the ring is the stream's initial ring, and the decisions of the

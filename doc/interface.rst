@@ -84,7 +84,7 @@ hold:
 - its distance d is at least 1 and at most min(*pos*, 2^WBITS - 16),
 - the position is not the last of its stream.
 
-The ``SLOTS`` scored slots (6 in this design) take the valid candidates in
+The ``SLOTS`` scored slots (5 in this design) take the valid candidates in
 increasing k. Slot j holds the j-th valid candidate; slots beyond the number
 of valid candidates are empty. Candidates that are not valid, and valid
 candidates beyond the first ``SLOTS``, are never used.
@@ -559,8 +559,10 @@ engine's tables as not loaded (see `Table port`_).
 
 LITCOST rows of 128 bits and CMD rows of 256 bits are written when the last
 word of the row (address bit 0 set for LITCOST, bits 1:0 equal to 3 for CMD)
-arrives, together with the most recent words received for the row's other
-addresses since reset. A full load writes 0x000 to 0x388 in order: 905
+arrives, together with the words held for the row's other positions. The
+engine holds one word for each position within a row, whichever row it came
+from, so a load must write whole rows; a row that a load starts or ends
+inside is not defined. A full load writes 0x000 to 0x388 in order: 905
 words, which take the engine out of service for 905 cycles plus the time to
 drain its streams.
 
@@ -800,7 +802,7 @@ answers SLVERR (2) with data 0; other accesses answer OKAY (0).
    * - 0x004
      - CONFIG
      - RO
-     - 0x0006_0606
+     - 0x0006_0605
      - 7:0 ``SLOTS``, 15:8 engines, 23:16 links
    * - 0x010
      - SOUTH_CREDITS

@@ -36,7 +36,7 @@ engines unmirrored (R0), so that every engine's pin edge faces the spine. One
 engine GDS, LEF and Liberty view per corner serve all six instances.
 
 ``SLOTS``, the number of candidate slots scored per position, is a
-localparam of ``psel_pkg``. It is 6, chosen at the first synthesis by the
+localparam of ``psel_pkg``. It is 5, chosen at the first synthesis by the
 rule in `Sizing`_. The top instantiates the engine with no parameter
 override.
 
@@ -130,7 +130,7 @@ costs are summed. A copy at the position just before covers the position, so
 only a length-2 copy two positions before can change the ring that a scored
 position sees. With the unchanged ring at insert runs 0, 1 and the run that
 follows if the pending positions become literals, that is ``SLOTS`` + 3
-outcomes, 9 at ``SLOTS`` = 6, within the plan's bound of 2 ``SLOTS`` + 3.
+outcomes, 8 at ``SLOTS`` = 5, within the plan's bound of 2 ``SLOTS`` + 3.
 The lazy estimate uses long distance codes and insert code 0, so it does not
 depend on any pending decision and adds one compare to the decision cycle.
 
@@ -170,8 +170,8 @@ Memories
      - 1
      - 16.72 x 42.00
 
-That is 9 SRAMs and 5,830 um2 of macro area per engine, and 54 in the
-subsystem. All are single-port with a one-cycle read (218 ps from the clock
+At ``SLOTS`` = 5 that is 8 SRAMs and 5,469 um2 of macro area per engine, and
+48 in the subsystem. All are single-port with a one-cycle read (218 ps from the clock
 in the kit's view), behind the wrappers ``psel_sram_*``. The kit ships no
 model for ``fakeram7_128x64`` and ``fakeram7_64x256``, so the project has its
 own, with the LEF's pins. The cost tables are written only while the engine
@@ -239,8 +239,8 @@ is measured. Signals and power use M1 to M6, with the supply pins on M6. The
 signal pins lie on the west edge (in R0, the spine side) on M4 and M6.
 
 Every SRAM signal pin lies on M4 at the macro's left edge, and M1 to M4 are
-blocked over the macro, so no SRAM can stand behind another. The nine SRAMs
-need 302 um of pin edge. They stand in four single-deep columns in two
+blocked over the macro, so no SRAM can stand behind another. The eight SRAMs
+need 281 um of pin edge. They stand in four single-deep columns in two
 facing pairs, the right column of each pair mirrored so that the pins face
 each other across the logic between them:
 
@@ -257,7 +257,7 @@ each other across the logic between them:
      - scorer, cluster select
    * - command
      - ``fakeram7_64x256`` and one ``fakeram7_128x64``
-     - ``fakeram_256x64`` and two ``fakeram7_128x64``
+     - ``fakeram_256x64`` and the remaining ``fakeram7_128x64``
      - command cost, command builder
 
 The columns take about 84 um of the width. The packing is scripted from a
@@ -353,9 +353,44 @@ Sizing
 
 Cells are counted at the first synthesis. ``SLOTS`` is then the value from 2
 to 8 that brings the subsystem nearest 276,000 cells and 54 SRAMs, taking
-the sum of the two relative errors. An engine holds 3 + ``SLOTS`` SRAMs, so
-only ``SLOTS`` = 6 gives 54, and a step of ``SLOTS`` changes the SRAM error
-by 11%. The cell counts and the choice are recorded in runs/.
+the sum of the two relative errors. An engine holds 3 + ``SLOTS`` SRAMs.
+
+.. list-table:: First synthesis at SS, 800 ps (runs/sizing.rst)
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - engine cells
+     - subsystem cells
+     - SRAMs
+     - cell error
+     - SRAM error
+     - sum
+   * - 4
+     - 34,620
+     - 243,571
+     - 42
+     - 11.7%
+     - 22.2%
+     - 33.9%
+   * - 5
+     - 44,105
+     - 300,481
+     - 48
+     - 8.9%
+     - 11.1%
+     - 20.0%
+   * - 6
+     - 55,405
+     - 368,281
+     - 54
+     - 33.4%
+     - 0%
+     - 33.4%
+
+The subsystem figure adds the top's own 35,851 cells to six engines.
+``SLOTS`` = 5 gives the least sum, so the planned sizes are corrected to
+about 44,000 cells and 8 SRAMs per engine, 36,000 cells at the top, and
+300,000 cells and 48 SRAMs in all.
 
 Verification
 ------------

@@ -611,28 +611,28 @@ def seq_gain_edge(b):
 
 
 def seq_many_valid(b):
-    """More valid candidates than slots: the seventh and eighth are never used."""
+    """More valid candidates than slots: those beyond the slots are never used."""
     pad_to(b, 60)
     for invalid_first in (True, False):
         ring, run, p1, p2, pos = b.context()
         byte = b.rng.choice(b"abcdef")
         lit = b.lit(byte, p1, p2)
         distances = b.rng.sample(range(20, pos + 1), 8)
-        real = [(d, 2) for d in distances[:6]]
-        strong = [(d, 30 + 4 * t) for t, d in enumerate(distances[6:8])]
+        real = [(d, 2) for d in distances[:m.SLOTS]]
+        strong = [(d, 30 + 4 * t) for t, d in enumerate(distances[m.SLOTS:8])]
         if invalid_first:
-            row = [(0, 9)] + real + strong[:1]
+            row = [(0, 9)] + real + strong[:len(strong) - 1]
             junk = [0]
         else:
             row = real + strong
             junk = []
         index = b.add(byte, row, junk)
-        best_six = max(b.gain(ring, run, lit, d, n) for d, n in real)
+        best_slots = max(b.gain(ring, run, lit, d, n) for d, n in real)
         best_dropped = max(b.gain(ring, run, lit, d, n) for d, n in strong)
-        if best_dropped <= max(best_six, 0):
+        if best_dropped <= max(best_slots, 0):
             raise CaseError("the dropped candidates would not win")
-        dropped = 1 if invalid_first else 2
-        b.expect(index, f"{dropped} valid candidates beyond the six slots are not used",
+        dropped = len(strong) - 1 if invalid_first else len(strong)
+        b.expect(index, f"{dropped} valid candidates beyond the slots are not used",
                  lambda step, n=dropped: len(step.dropped) == n and all(
                      length == 2 for _, _, length in step.slots))
         for _ in range(3):
@@ -640,7 +640,7 @@ def seq_many_valid(b):
 
 
 def seq_estimate_slots(b):
-    """The estimate takes only the next position's six slots."""
+    """The estimate takes only the next position's slots."""
     pad_to(b, 80)
     choice = b.choose([b.context()[0][0]] + list(range(1, 40)), range(2, 6))
     if choice is None:
@@ -651,21 +651,21 @@ def seq_estimate_slots(b):
     lit_next = b.lit(following, byte, p1)
     weak = []
     for d2 in range(pos + 1, 0, -1):
-        if m.estimate_term(b.tables, b.params, lit_next, d2, 2) < gain and len(weak) < 6:
+        if m.estimate_term(b.tables, b.params, lit_next, d2, 2) < gain and len(weak) < m.SLOTS:
             weak.append((d2, 2))
     strong = None
     for l2 in range(2, 60):
         if m.estimate_term(b.tables, b.params, lit_next, 1, l2) > gain:
             strong = (1, l2)
             break
-    if len(weak) < 6 or strong is None:
+    if len(weak) < m.SLOTS or strong is None:
         raise CaseError("no estimate slot sequence")
     row, junk = b.place(pos, [(distance, length)])
     index = b.add(byte, row, junk)
-    b.add(following, weak + [strong, (0, 0)], [7])
+    b.add(following, weak + [strong] + [(0, 0)] * (m.CANDIDATES - 1 - m.SLOTS), range(m.SLOTS + 1, m.CANDIDATES))
     for t in range(2, length):
         b.add(b.byte_at(pos + t, distance), b.junk_row(pos + t), range(m.CANDIDATES))
-    b.expect(index, "a seventh valid candidate of the next position gives no estimate",
+    b.expect(index, "a valid candidate of the next position beyond its slots gives no estimate",
              lambda step: step.decision == "copy" and step.estimate < step.gains[step.best])
     b.literal()
 
@@ -904,7 +904,7 @@ def report(name, stats, cycles):
           f"(no slot {c('literal_none')}, gain <= 0 {c('literal_gain')}, lazy {c('lazy')})")
     print(f"  short codes {short or 'none'}")
     print(f"  ties {c('ties')}, estimate = gain {c('estimate_equal')}, gain 0 {c('gain_zero')}, "
-          f"length 2 lost {c('len2_lost')}, beyond six slots {c('dropped')} "
+          f"length 2 lost {c('len2_lost')}, beyond the slots {c('dropped')} "
           f"(would win {c('dropped_better')}), "
           f"meta-block ends {c('meta_end')}, empty stream ends {c('empty_end')}")
     print(f"  invalid {invalid}, window only {c('window_only')}, pos + 1 {c('pos_plus_one')}, "

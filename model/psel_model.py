@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-SLOTS = 6
+SLOTS = 5
 CANDIDATES = 8
 ENGINES = 6
 LINKS = 6

@@ -318,7 +318,8 @@ def test_candidate_validity():
     assert m.candidate_status(5, 2, 20, True, window) == "last"
     entry = position(0, (0, 5), *[(d, 2) for d in range(1, 8)])
     slots, dropped = m.select_slots(entry, 10, False, window)
-    assert [k for k, _, _ in slots] == [1, 2, 3, 4, 5, 6] and [k for k, _, _ in dropped] == [7]
+    assert [k for k, _, _ in slots] == list(range(1, m.SLOTS + 1))
+    assert [k for k, _, _ in dropped] == list(range(m.SLOTS + 1, 8))
 
 
 def test_copy_past_end_is_refused():

@@ -1,7 +1,7 @@
 package psel_pkg;
 
   // sizing
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 5;
   localparam int CANDS = 8;
   localparam int LINKS = 6;
   localparam int ENGINES = 6;

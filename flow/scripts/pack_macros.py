@@ -26,6 +26,9 @@ STRIP_FREE_SHARE = 0.5
 STRIP_LEAST = 2.16
 ROW_END = 1.512
 LEAST_CHANNEL = 15.0
+# Stacked and back-to-back SRAMs stand one step apart. Abutted, their blocked M1 to M4 break the spacing rule, and the
+# router cannot enter the lowest pin of the upper SRAM without coming too near the lower one.
+MACRO_GAP = GRID
 
 
 def snap(value, grid=GRID):
@@ -83,11 +86,14 @@ def assign_columns(macros):
     for macro in sorted(macros, key=lambda m: m["name"]):
         by_master.setdefault(macro["master"], []).append(macro["name"])
     distance = by_master.get("fakeram7_128x64", [])
-    if len(distance) != 6 or any(len(by_master.get(m, [])) != 1 for m in
-                                 ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64")):
+    if not 4 <= len(distance) <= 8 or any(len(by_master.get(m, [])) != 1 for m in
+                                          ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64")):
         raise SystemExit(f"unexpected SRAM set: { {k: len(v) for k, v in by_master.items()} }")
+    # three distance copies face the literal costs; the rest go to the command pair, the extra one beside the insert buffer
     scoring = (by_master["fakeram_256x128"], distance[0:3])
-    command = (by_master["fakeram7_64x256"] + distance[3:4], by_master["fakeram_256x64"] + distance[4:6])
+    rest = distance[3:]
+    command = (by_master["fakeram7_64x256"] + rest[0:len(rest) // 2],
+               by_master["fakeram_256x64"] + rest[len(rest) // 2:])
     return {"scoring": scoring, "command": command}
 
 
@@ -107,21 +113,23 @@ def candidates(pairs):
 def build(columns, sizes, gaps, port_width):
     nodes = [name for _, column in columns for name in column]
     graph = TransitiveClosureGraph(nodes)
+    vertical_gap = {}
     for _, column in columns:
         for lower, upper in itertools.combinations(column, 2):
             graph.relate(lower, upper, "v")
+            vertical_gap[(lower, upper)] = MACRO_GAP
     gap = {}
     for (west_index, (west_pair, west)), (east_index, (east_pair, east)) in itertools.combinations(enumerate(columns), 2):
-        facing = east_index == west_index + 1 and west_pair == east_pair
+        adjacent = east_index == west_index + 1
         for a in west:
             for b in east:
                 graph.relate(a, b, "h")
-                if facing:
-                    gap[(a, b)] = gaps[west_pair]
+                if adjacent:
+                    gap[(a, b)] = gaps[west_pair] if west_pair == east_pair else MACRO_GAP
     graph.check()
     width = {name: snap_up(sizes[name][0]) for name in nodes}
     height = {name: sizes[name][1] for name in nodes}
-    return graph, graph.longest_paths("h", width, gap, port_width), graph.longest_paths("v", height, {}, 0.0)
+    return graph, graph.longest_paths("h", width, gap, port_width), graph.longest_paths("v", height, vertical_gap, 0.0)
 
 
 def main():
@@ -154,13 +162,14 @@ def main():
     column_width = sum(snap_up(max(sizes[n][0] for n in column)) for pair in pairs.values() for column in pair)
     strips = {pair: 2 * ROW_END + max(strip[n] for n in pairs[pair][0]) + max(strip[n] for n in pairs[pair][1])
               for pair in pairs}
-    free = core_width - column_width - sum(strips.values())
+    backs = MACRO_GAP * (len(pairs) - 1)
+    free = core_width - column_width - sum(strips.values()) - backs
     total = sum(region_area.values()) or 1.0
     share = {region: area / total for region, area in region_area.items()}
     if not all(region_area[p] for p in pairs):
         share = {"port": 1 / 3, "scoring": 1 / 3, "command": 1 / 3}
     gaps = {pair: snap(max(LEAST_CHANNEL, share[pair] * free) + strips[pair]) for pair in pairs}
-    port_width = snap_down(core_width - column_width - sum(gaps.values()))
+    port_width = snap_down(core_width - column_width - sum(gaps.values()) - backs)
     if port_width < LEAST_CHANNEL:
         raise SystemExit(f"the columns and channels leave {port_width:.1f} um for the port logic")
 
@@ -178,7 +187,7 @@ def main():
         for index, (pair, column) in enumerate(columns):
             west = index % 2 == 0
             width = snap_up(max(sizes[n][0] for n in column))
-            height = sum(sizes[n][1] for n in column)
+            height = sum(sizes[n][1] for n in column) + MACRO_GAP * (len(column) - 1)
             if height > core_height:
                 raise SystemExit(f"column {column} is {height:.1f} um tall, the core {core_height:.1f}")
             lift = snap_down((core_height - height) / 2)
