@@ -740,7 +740,10 @@ written to consecutive addresses from there, to every engine in the mask.
    * - last word
      - the mask's engines become loaded, and load pending ends
 
-A header with ``tbl_last`` high is a load with no words, which marks the
+The broadcast takes four cycles to write a word into the engines. A core
+reset that starts within four cycles after a load's last word was taken can
+lose the load's last words, and such a load must be made again. A header
+with ``tbl_last`` high is a load with no words, which marks the
 engines as loaded. A word with ``tbl_first`` high always starts a new load,
 even in the middle of another; the engines of the unfinished load stay not
 loaded. After a core reset the port accepts and discards words until the
