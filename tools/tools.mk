@@ -15,3 +15,9 @@ pnr_run = $(3) BUILD_DIR=$(1) THREADS=$(THREADS) $(PNR) -threads $(THREADS) $(PN
 
 # what each tool reports as its version, for the stamps
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1) $(shell $(PNR) -version 2>&1 | head -1)
+
+# simulation; the drivers pass the file list, top, build folder and plusargs in SIM_FILES, SIM_TOP, SIM_DIR and SIM_ARGS
+SIM_FOUR_STATE = $(SIM) sim -nospecify -f "$$SIM_FILES" --top "$$SIM_TOP" $$SIM_ARGS
+SIM_TWO_STATE = $(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal --x-initial unique --x-assign unique \
+	-f "$$SIM_FILES" --top-module "$$SIM_TOP" -Mdir "$$SIM_DIR" && "$$SIM_DIR/V$$SIM_TOP" +verilator+rand+reset+2 $$SIM_ARGS
+export SIM_FOUR_STATE SIM_TWO_STATE
