@@ -8,12 +8,13 @@ read_verilog $build_dir/synth.v
 link_design psel_engine
 
 # outline
-# Synthesis gives 6,926 um2 of cells (50,068 cells). Scan, placement repair, the clock tree and hold repair took that
-# to 1.30 times in the first layouts, so 1.32 times it, with taps and 5,830 um2 of SRAMs, fills 63% of a 2:1 core of
-# 4050 sites by 405 rows (218.70 x 109.35 um).
+# Synthesis gives 5,951 um2 of cells (44,148 cells). Scan, placement repair, the clock tree and hold repair took the
+# cells to 1.30 times that in the first layouts, so 1.32 times it, with taps and 5,469 um2 of SRAMs, fills 63% of a
+# core of 3960 sites by 376 rows (213.84 x 101.52 um). The die is then 216.00 x 103.68 um, a multiple of the 8.64 um
+# grid on which the top places its engines, so that the top's channels come out equal.
 set margin 1.08
-set core_width [expr {4050 * 0.054}]
-set core_height [expr {405 * 0.27}]
+set core_width [expr {3960 * 0.054}]
+set core_height [expr {376 * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \
