@@ -16,8 +16,9 @@ TOP_DESIGN ?= design.json
 STAMP := $(PYTHON) flow/scripts/stamp.py
 SIGNOFF ?= signoff
 
-.PHONY: all cases synth-engine floorplan-engine place-engine cts-engine views-engine picture-engine \
-	synth-top floorplan-top place-top cts-top ci ci-flow ci-checks clean FORCE
+.PHONY: all cases synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine final-engine \
+	views-engine picture-engine \
+	synth-top floorplan-top place-top cts-top route-top eco-top final-top ci ci-flow ci-checks clean FORCE
 
 all: place-engine views-engine place-top
 
@@ -68,13 +69,18 @@ $(eval $(call stage_rules,$(ENGINE),psel_engine,pdn,floorplan,))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,scan,pdn,))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,place,scan,constraints/psel_engine.func.sdc flow/scripts/stitch_scan.py))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,cts,place,constraints/psel_engine.func.sdc))
+$(eval $(call stage_rules,$(ENGINE),psel_engine,route,cts,constraints/psel_engine.func.sdc))
+$(eval $(call stage_rules,$(ENGINE),psel_engine,eco,route,constraints/psel_engine.func.sdc))
+$(eval $(call stage_rules,$(ENGINE),psel_engine,final,eco,flow/scripts/merge_gds.py))
 
 floorplan-engine: $(ENGINE)/scan.odb
 place-engine: $(ENGINE)/place.odb
 cts-engine: $(ENGINE)/cts.odb
+route-engine: $(ENGINE)/route.odb
+eco-engine: $(ENGINE)/eco.odb
 
 # engine abstract for the top, one session a corner
-ENGINE_VIEW_SOURCE ?= cts
+ENGINE_VIEW_SOURCE ?= final
 ENGINE_VIEWS := $(ENGINE)/views/psel_engine.lef $(foreach corner,SS TT FF,$(ENGINE)/views/psel_engine_$(corner).lib)
 
 $(ENGINE)/views.inputs: $(ENGINE)/$(ENGINE_VIEW_SOURCE).odb FORCE
@@ -88,11 +94,19 @@ $(ENGINE_VIEWS) &: $(ENGINE)/views.inputs
 	$(call run_stage,$(ENGINE),psel_engine,timing_model,VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) VIEW_CORNER=FF,timing_model_FF)
 
 views-engine: $(ENGINE_VIEWS)
+final-engine: $(ENGINE)/final.odb $(ENGINE_VIEWS)
 
 # layout picture
-picture-engine: $(ENGINE)/place.odb
-	PICTURE_DEF=$(ENGINE)/place.def PICTURE_PNG=$(ENGINE)/place.png QT_QPA_PLATFORM=offscreen \
+PICTURE_STAGE ?= place
+picture-engine: $(ENGINE)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(ENGINE)/$(PICTURE_STAGE).def PICTURE_PNG=$(ENGINE)/$(PICTURE_STAGE).png PICTURE_CELLS=1 \
+		PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE) \
 		openroad -no_init -exit flow/scripts/picture.tcl > $(ENGINE)/picture.log 2>&1
+
+picture-top: $(TOP)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(TOP)/$(PICTURE_STAGE).def PICTURE_PNG=$(TOP)/$(PICTURE_STAGE).png PICTURE_CELLS=1 \
+		PICTURE_RESOLUTION=0.6 EXTRA_LEFS=$(ENGINE)/views/psel_engine.lef QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP) \
+		openroad -no_init -exit flow/scripts/picture.tcl > $(TOP)/picture.log 2>&1
 
 # top synthesis, with the engine as a macro of its own views
 $(TOP)/files.f: $(TOP_DESIGN) FORCE
@@ -121,17 +135,23 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 $(eval $(call stage_rules,$(TOP),psel_top,pdn,floorplan,))
 $(eval $(call stage_rules,$(TOP),psel_top,scan,pdn,))
 $(eval $(call stage_rules,$(TOP),psel_top,place,scan,constraints/psel_top.func.sdc))
-$(eval $(call stage_rules,$(TOP),psel_top,cts,place,constraints/psel_top.func.sdc))
+$(eval $(call stage_rules,$(TOP),psel_top,cts,place,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
+$(eval $(call stage_rules,$(TOP),psel_top,route,cts,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
+$(eval $(call stage_rules,$(TOP),psel_top,eco,route,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
+$(eval $(call stage_rules,$(TOP),psel_top,final,eco,flow/psel_top/settings.tcl flow/scripts/merge_gds.py $(ENGINE)/views/psel_engine.gds))
 
 floorplan-top: $(TOP)/scan.odb
 place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
+final-top: $(TOP)/final.odb
 
 # checks on every landing: the flow runs at full size through the last stage that each level has
-STAGE_ORDER := floorplan pdn scan place cts
+STAGE_ORDER := floorplan pdn scan place cts route eco final
 TOP_STAGES := $(basename $(notdir $(wildcard flow/psel_top/*.tcl)))
 TOP_LAST := $(lastword $(foreach stage,$(STAGE_ORDER),$(filter $(stage),$(TOP_STAGES))))
-TOP_EARLY := $(if $(filter place cts,$(TOP_LAST)),$(TOP)/place.def,$(TOP)/synth.v)
+TOP_EARLY := $(if $(filter place cts route eco final,$(TOP_LAST)),$(TOP)/place.def,$(TOP)/synth.v)
 
 ci: ci-checks ci-flow
 
@@ -149,3 +169,35 @@ clean:
 	rm -rf $(ENGINE) $(TOP)
 
 FORCE:
+
+# scan shift through every chain of a placed level, and unknown control outputs after reset
+SCAN_ENGINE_STAGE ?= place
+SCAN_TOP_STAGE ?= place
+SCAN_DIR := $(BUILD)/scan
+XPROP_DIR := $(BUILD)/xprop
+
+.PHONY: scan-sim xprop
+
+scan-sim: $(ENGINE)/$(SCAN_ENGINE_STAGE).odb $(TOP)/$(SCAN_TOP_STAGE).odb
+	@mkdir -p $(SCAN_DIR)
+	@$(call pnr_run,$(ENGINE),tests/scan/netlist.tcl,NETLIST_STAGE=$(SCAN_ENGINE_STAGE) NETLIST=$(SCAN_DIR)/psel_engine.v) \
+		> $(SCAN_DIR)/psel_engine_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/psel_engine_netlist.log; exit 1; }
+	@$(call pnr_run,$(TOP),tests/scan/netlist.tcl,NETLIST_STAGE=$(SCAN_TOP_STAGE) NETLIST=$(SCAN_DIR)/psel_top.v) \
+		> $(SCAN_DIR)/psel_top_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/psel_top_netlist.log; exit 1; }
+	@status=0; \
+	$(PYTHON) tests/scan/scan_sim.py psel_engine --design $(ENGINE_DESIGN) --netlist $(SCAN_DIR)/psel_engine.v \
+		--order $(ENGINE)/scan_chains.txt --out $(SCAN_DIR)/psel_engine || status=1; \
+	$(PYTHON) tests/scan/scan_sim.py psel_top --design $(TOP_DESIGN) --netlist $(SCAN_DIR)/psel_top.v \
+		--engine $(SCAN_DIR)/psel_engine.v --order $(ENGINE)/scan_chains.txt --lengths $(TOP)/place.log \
+		--out $(SCAN_DIR)/psel_top || status=1; \
+	exit $$status
+
+xprop: $(ENGINE)/synth.v $(TOP)/synth.v
+	@status=0; \
+	$(PYTHON) tests/xprop/xprop_sim.py psel_engine --design $(ENGINE_DESIGN) --out $(XPROP_DIR)/psel_engine_rtl || status=1; \
+	$(PYTHON) tests/xprop/xprop_sim.py psel_engine --design $(ENGINE_DESIGN) --netlist $(ENGINE)/synth.v \
+		--out $(XPROP_DIR)/psel_engine_synth || status=1; \
+	$(PYTHON) tests/xprop/xprop_sim.py psel_top --design $(TOP_DESIGN) --out $(XPROP_DIR)/psel_top_rtl || status=1; \
+	$(PYTHON) tests/xprop/xprop_sim.py psel_top --design $(TOP_DESIGN) --netlist $(TOP)/synth.v $(ENGINE)/synth.v \
+		--out $(XPROP_DIR)/psel_top_synth || status=1; \
+	exit $$status

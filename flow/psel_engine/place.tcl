@@ -66,6 +66,9 @@ foreach chain $chains index [lsort -integer [lmap port [get_ports scan_in*] { sc
     $out_port connect $net
 }
 
+# a buffer on every port, since logic that meets a port directly fails sign-off's electrical check
+buffer_ports -inputs -outputs
+
 # timing-driven placement with the chains
 global_placement -skip_initial_place -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement

@@ -128,6 +128,15 @@ class Check:
             self.failures.append((kind, message))
 
 
+def slots():
+    """The SLOTS localparam of the design package: three SRAMs and one distance-cost copy per slot."""
+    with open(os.path.join(os.path.dirname(FLOW_DIR), "rtl", "psel_pkg.sv")) as handle:
+        found = re.search(r"localparam int SLOTS = (\d+);", handle.read())
+    if not found:
+        sys.exit("check_floorplan: SLOTS not found in rtl/psel_pkg.sv")
+    return int(found.group(1))
+
+
 def check(design, lefs, settings):
     result = Check()
     die = design["die"]
@@ -136,7 +145,8 @@ def check(design, lefs, settings):
     macros = {n: c for n, c in components.items() if lefs.get(c["master"], {}).get("block")}
     missing = sorted({c["master"] for c in components.values() if c["master"] not in lefs})
     result.expect("inputs", not missing, f"masters without LEF: {missing[:5]}")
-    result.expect("inputs", len(macros) == 9, f"{len(macros)} SRAMs, not 9")
+    sram_count = 3 + slots()
+    result.expect("inputs", len(macros) == sram_count, f"{len(macros)} SRAMs, not {sram_count}")
 
     # outline and utilization
     result.expect("utilization", abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
@@ -326,7 +336,8 @@ def damage(text):
     match = re.search(r"^BLOCKAGES \d+ ;.*?^END BLOCKAGES\n", text, re.S | re.M)
     if match:
         faults["keep-outs"] = text[:match.start()] + text[match.end():]
-    match = re.search(r"(- scan_in\[3\] \( PIN scan_in\[3\] \)) \( \S+ SI \)", text)
+    # the chain's first load, a scan flop or the port's input buffer
+    match = re.search(r"(- scan_in\[3\] \( PIN scan_in\[3\] \)) \( \S+ (?:SI|A) \)", text)
     if match:
         faults["chains"] = text[:match.start()] + match.group(1) + text[match.end():]
     return faults

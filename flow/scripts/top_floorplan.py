@@ -9,6 +9,9 @@ import re
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 GRID = 0.001
+# Engines stand on a multiple of 8.64 um, the least common multiple of the row height and of the M4 and M6 track pitches
+# (0.048 and 0.064 um). Elsewhere their pins fall between the top's tracks, and the router finds no way into them.
+PIN_GRID = 8.64
 
 
 def snap(value, step, up=False):
@@ -42,15 +45,21 @@ def outline(width, height, channel, edge, aspect, inset):
     core = [edge, inset, edge + 2 * column + spine, die_height - inset]
     die = [0.0, 0.0, round(core[2] + edge, 3), die_height]
 
+    engine_height = round(engine_rows * ROW_HEIGHT, 3)
+    bottoms = [round(round((die_height - (row + 1) * (channel + engine_height)) / PIN_GRID) * PIN_GRID, 3)
+               for row in range(3)]
     places = {}
     for index in range(6):
         row, col = divmod(index, 2)
         x = edge if col == 0 else round(edge + column + spine, 3)
-        y = round(die_height - (row + 1) * (channel + engine_rows * ROW_HEIGHT), 3)
-        places[index] = {"x": x, "y": y, "orient": "MY" if col == 0 else "R0", "row": row, "column": col}
+        places[index] = {"x": x, "y": bottoms[row], "orient": "MY" if col == 0 else "R0", "row": row, "column": col}
 
-    rows = [round(die_height - r * (channel + engine_rows * ROW_HEIGHT), 3) for r in range(4)]
-    channels = [[round(top - channel, 3), top] for top in rows]
+    tops = [die_height] + bottoms
+    channels = [[round(bottom + engine_height, 3), top] for bottom, top in zip(bottoms, tops)]
+    channels.append([0.0, bottoms[-1]])
+    for low, high in channels:
+        if not 0 < high - low <= 12.0:
+            raise SystemExit(f"a channel of {high - low:.3f} um, where at most 12 um are allowed")
     return {
         "die": die,
         "core": [round(value, 3) for value in core],
