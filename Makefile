@@ -18,7 +18,7 @@ SIGNOFF ?= signoff
 
 .PHONY: all cases synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine final-engine \
 	views-engine picture-engine \
-	synth-top floorplan-top place-top cts-top route-top eco-top final-top ci ci-flow ci-checks clean FORCE
+	synth-top floorplan-top place-top cts-top route-top eco-top final-top ci ci-flow ci-checks signoff picture-top clean FORCE
 
 all: place-engine views-engine place-top
 
@@ -156,14 +156,21 @@ TOP_EARLY := $(if $(filter place cts route eco final,$(TOP_LAST)),$(TOP)/place.d
 ci: ci-checks ci-flow
 
 ci-checks:
-	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench
+	$(PYTHON) -m pytest -q model
+	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,mutants
 
-ci-flow: cts-engine views-engine $(if $(TOP_LAST),$(TOP)/$(TOP_LAST).odb,$(TOP)/synth.v)
+ci-flow: final-engine $(if $(TOP_LAST),$(TOP)/$(TOP_LAST).odb,$(TOP)/synth.v)
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py $(ENGINE)/place.def
 	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def
 	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP_EARLY)
+
+# every level to GDS and the whole sign-off, engine first, then the project's own checks
+signoff: final-engine final-top
+	$(SIGNOFF) run signoff/psel_engine.toml
+	$(SIGNOFF) run signoff/psel_top.toml
+	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
