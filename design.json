@@ -23,16 +23,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
-    {"port": "aclk", "period_ns": 1.6, "target_ns": 1.6}
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "psel_top_tb",
-    "files": ["tb/psel_tb_pkg.sv", "tb/psel_top_tb.sv"],
+    "files": [
+      "tb/psel_tb_pkg.sv",
+      "tb/psel_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/top"],
+    "data": [
+      "tests/cases/top"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -45,14 +68,27 @@
       "+test=reset_axi +seed=7",
       "+test=reset_min +seed=8",
       "+test=review",
-      "+test=lit2copy"
+      "+test=lit2copy",
+      "+test=dense"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/psel_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "psel_engine"
+  ],
   "platform": "asap7",
   "flow": null,
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

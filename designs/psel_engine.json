@@ -31,7 +31,10 @@
       "+test=review",
       "+test=fullrun",
       "+test=tables",
-      "+test=reset +seed=4"
+      "+test=reset +seed=4",
+      "+test=dense",
+      "+test=dense_stalls +seed=5",
+      "+test=fullrun_stretch +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

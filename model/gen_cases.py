@@ -5,11 +5,15 @@
 # engine/review      ring 10, 20, 30, 40 sequence, back-to-back copies, window and pos edges, ties
 # engine/fullrun     2,048-literal runs with a meta-block end, then copies on the kept ring
 # engine/tables      a second table image, full 8-bit costs and junk in the bits the engine ignores
+# engine/dense       decisions on the edge of every comparison, the context map rewritten out of order
+# engine/dense_b     the same on another seed and image
+# engine/dense_long  long copies on a literal estimate of 2, every copy code on the edge
 # top/workload       six links of back-to-back text streams, one load to every engine
 # top/latency        six short links with the latency sequence
 # top/shared         links 0 and 1 on engine 0, links 4 and 5 on engine 5, masked loads
 # top/review         the engine review sequences spread over the six links
 # top/lit2copy       a literal and a copy of length 2, repeated on every link
+# top/dense          decisions on the edge of every comparison on all six links
 # top/tables         six single-engine loads of different images
 
 import random
@@ -793,6 +797,297 @@ def lit2copy_stream(b, length):
         b.literal()
 
 
+# decision edges
+# a stream whose decisions sit on the edge of every comparison: best gains of -1 to 2,
+# slot gains a few quarter bits apart in either slot order, and lazy estimates one off the
+# gain of the position before. each choice is made against the parse state of the model.
+
+LANDMARKS = sorted({v + o for k in range(2, 14) for v in (1 << k, 3 << k) for o in range(-4, 5)})
+
+
+def costly_tables(rng):
+    """Tables with every entry spread over the 8-bit range."""
+    tables = plausible_tables(rng, wide=True)
+    for row in tables.litcost:
+        for c in range(m.CLUSTERS):
+            row[c] = rng.randrange(256)
+    for row in tables.cmd:
+        for j in range(m.CMD_COLUMNS):
+            row[j] = rng.randrange(256)
+    for code in range(m.DIST_CODES):
+        tables.dist[code] = rng.randrange(256)
+    tables.cmap = [1 + rng.randrange(15) for _ in range(m.CONTEXTS)]
+    tables.litest = rng.randint(24, 60)
+    return tables
+
+
+class EdgeStream:
+    def __init__(self, tables, params, rng, count, spread=None, runs=0, focus=False):
+        self.spread = spread
+        self.runs = runs
+        self.focus = focus
+        self.quiet = 0
+        self.long = None
+        self.seat = None
+        self.tables = tables
+        self.params = params
+        self.rng = rng
+        self.count = count
+        self.bytes = []
+        self.rows = []
+        self.parser = m.StreamParser(tables, params)
+        self.by_lit = {}
+
+    def position(self, index):
+        return m.Position(self.bytes[index], tuple(self.rows[index]))
+
+    def byte_for(self, lit, p1, p2):
+        """A byte whose literal cost after p1 and p2 is exactly lit, or None."""
+        key = (p1, p2)
+        if key not in self.by_lit:
+            table = {}
+            for byte in range(256):
+                table.setdefault(self.tables.literal_cost(self.params.mode, byte, p1, p2), []).append(byte)
+            self.by_lit = {key: table}
+        choices = self.by_lit[key].get(lit)
+        return self.rng.choice(choices) if choices else None
+
+    def pool(self, pos, ring, remaining):
+        rng = self.rng
+        window = self.params.window
+        distances = {r + o for r in ring for o in range(-4, 5)}
+        distances |= {rng.randint(1, max(1, pos)) for _ in range(6)}
+        distances |= set(range(1, 9))
+        distances |= {self.params.ndirect + o for o in (-1, 0, 1, 2)}
+        if rng.random() < 0.3:
+            near = [d for d in LANDMARKS if d <= pos]
+            distances |= set(rng.sample(near, min(8, len(near))))
+        if pos > 1030 and rng.random() < 0.3:
+            top = 1024 * rng.randint(1, pos // 1024)
+            distances |= {top + o for o in range(-4, 5) if top + o <= pos}
+        distances = [d for d in sorted(distances) if 1 <= d <= min(pos, window)]
+        lengths = [2, 3, 4, 6] if rng.random() < 0.8 else [2, 3, 5, 9, 17]
+        if rng.random() < 0.3:
+            base, bits = m.COPY_CODES[rng.randrange(12)]
+            lengths.append(base + rng.randrange(1 << bits))
+        self.long = None
+        if self.spread and (self.focus or rng.random() < 0.5):
+            base, bits = m.COPY_CODES[self.spread[rng.randrange(len(self.spread))]]
+            self.long = base + rng.randrange(1 << bits)
+            lengths.append(self.long)
+        if rng.random() < 0.03:
+            code = rng.randrange(8, len(m.COPY_CODES))
+            base, bits = m.COPY_CODES[code]
+            lengths.append(base + rng.randrange(1 << bits))
+        lengths = sorted({min(n, remaining, m.COPY_LIMIT) for n in lengths if min(n, remaining) >= 2})
+        out = []
+        for d in distances:
+            for n in rng.sample(lengths, min(len(lengths), 2)):
+                out.append((d, n))
+        rng.shuffle(out)
+        return out[:60]
+
+    def invalid(self, pos):
+        rng = self.rng
+        kind = rng.random()
+        if kind < 0.3:
+            return (0, 0)
+        if kind < 0.45:
+            return (rng.randint(1, max(1, pos)), 1)
+        if kind < 0.6:
+            return (0, 2)
+        if kind < 0.85:
+            return (min(BOUND_22, pos + 1 + rng.randrange(4)), 2)
+        return (min(BOUND_22, self.params.window + 1 + rng.randrange(3)), 2)
+
+    def arrange(self, pos, valid, dropped, remaining):
+        """A row with the valid candidates in order, junk between them, extra valid ones after."""
+        rng = self.rng
+        row = list(valid)
+        while len(row) < m.CANDIDATES and rng.random() < 0.5:
+            row.insert(rng.randrange(len(row) + 1), self.invalid(pos))
+        if len(valid) == m.SLOTS:
+            row += [c for c in self.extra if c not in valid][:dropped]
+        row = row[:m.CANDIDATES]
+        while len(row) < m.CANDIDATES:
+            row.append(self.invalid(pos))
+        return [(d, min(length, remaining)) for d, length in row]
+
+    def build(self):
+        rng, tables, params = self.rng, self.tables, self.params
+        for n in range(self.count):
+            last = n == self.count - 1
+            remaining = self.count - n
+            parser = self.parser
+            p1 = self.bytes[n - 1] if n >= 1 else 0
+            p2 = self.bytes[n - 2] if n >= 2 else 0
+            # state that scores position n: the position before is covered, or assumed a literal
+            ring, run = tuple(parser.ring), len(parser.run)
+            before = None
+            covered_next = False
+            if n >= 1:
+                if parser.covered >= 2:
+                    covered_next = True
+                elif parser.covered == 0:
+                    step_lit = tables.literal_cost(params.mode, self.bytes[n - 1], parser.p1, parser.p2)
+                    slots, _ = m.select_slots(self.position(n - 1), n - 1, False, params.window)
+                    gains = [m.slot_gain(tables, params, ring, run, step_lit, d, length)
+                             for _, d, length in slots]
+                    before = max(gains) if gains else None
+                    run += 1
+            candidates = self.pool(n, ring, remaining)
+            self.extra = candidates[-4:]
+            mode = rng.random()
+            if self.focus and (self.after_pair(1) or self.after_pair(2)):
+                # right after a copy of length 2, and one literal later, the scorer speculates
+                # on the ring and run that the copy leaves: put those decisions on the edge
+                mode = 0.45
+            byte = None
+            valid = []
+            if self.runs and self.quiet == 0 and rng.random() < 0.003 * self.runs:
+                self.quiet = rng.randint(340, 700) if self.focus else rng.randint(150, 900)
+            if self.quiet:
+                self.quiet -= 1
+            if n == 0 or last or covered_next or not candidates:
+                byte = rng.randrange(256)
+                valid = candidates[:rng.randint(0, 3)]
+            elif self.quiet:
+                # a long run: mostly no valid slot, sometimes a best gain of -1 or 0
+                byte = rng.randrange(256)
+                # the insert code changes at 322, where the next code's row is read ahead
+                edge = self.focus and 300 <= run <= 340
+                if rng.random() < (0.9 if edge else 0.4):
+                    pick = self.favourite(candidates, ring)
+                    rest = m.slot_gain(tables, params, ring, run, 0, *pick)
+                    chosen = self.byte_for(rng.choice([-1, 0, 0, 1] if edge else [-1, 0, 0]) - rest, p1, p2)
+                    if chosen is not None:
+                        byte = chosen
+                        valid = [pick] + [c for c in candidates if c != pick
+                                          and m.slot_gain(tables, params, ring, run, 0, *c) < rest][:rng.randint(0, 4)]
+                        rng.shuffle(valid)
+            else:
+                for attempt in range(6):
+                    if before is not None and before > 0 and mode < 0.35:
+                        # lazy edge: the next position's best estimate term lands on the gain before
+                        pick = self.favourite(candidates, ring)
+                        rest = self.est_rest(pick)
+                        target = before + rng.choice([-1, 0, 0, 1, 1, 2])
+                        byte = self.byte_for(target - rest, p1, p2)
+                        if byte is not None:
+                            valid = self.seated(pick, [c for c in candidates if c != pick
+                                                       and self.est_rest(c) < rest])
+                    elif mode < 0.55:
+                        # gain edge: the best slot's gain is -1 to 2
+                        pick = self.favourite(candidates, ring)
+                        rest = m.slot_gain(tables, params, ring, run, 0, *pick)
+                        target = rng.choice([-1, 0, 0, 1, 1, 2])
+                        byte = self.byte_for(target - rest, p1, p2)
+                        if byte is not None:
+                            valid = self.seated(pick, [c for c in candidates if c != pick
+                                                       and m.slot_gain(tables, params, ring, run, 0, *c) < rest])
+                    else:
+                        # near tie: two slots a few quarter bits apart, the best of the row
+                        gains = [(m.slot_gain(tables, params, ring, run, 0, *c), c) for c in candidates[:40]]
+                        gains.sort()
+                        step = rng.choice([0, 1, 1, 2, 3, 5, 8])
+                        pairs = [(g2, c1, c2) for (g1, c1), (g2, c2) in zip(gains, gains[1:]) if g2 - g1 <= step]
+                        if pairs:
+                            top, c1, c2 = rng.choice(pairs)
+                            target = rng.randint(1, 60)
+                            byte = self.byte_for(target - top, p1, p2)
+                            if byte is not None:
+                                keep = rng.randint(0, 3)
+                                lower = [c for g, c in gains if g < top - step][-keep:] if keep else []
+                                valid = [c1, c2] + lower
+                                rng.shuffle(valid)
+                    if byte is not None:
+                        break
+            if byte is None:
+                byte = rng.randrange(256)
+                valid = [c for c in candidates if c[1] <= 3 or self.spread is not None][:rng.randint(1, 5)]
+            # mostly let the position before keep its copy
+            if before is not None and before > 0 and mode >= 0.35 and rng.random() < 0.75:
+                lit = tables.literal_cost(params.mode, byte, p1, p2)
+                valid = [c for c in valid if lit + self.est_rest(c) <= before]
+            self.bytes.append(byte)
+            self.rows.append(self.arrange(n, valid[:m.SLOTS], rng.choice([0, 0, 1, 3]), remaining))
+            if n >= 1:
+                parser.step(self.position(n - 1), self.position(n), False, last)
+        self.parser.step(self.position(self.count - 1), None, True)
+        return m.Stream(params, [self.position(i) for i in range(self.count)])
+
+    def favourite(self, candidates, ring):
+        """Mostly a copy of length 2, or one next to a ring entry across a block of four."""
+        rng = self.rng
+        steps = self.parser.steps
+        if self.focus and self.long is not None and self.after_pair(2) and rng.random() < 0.9:
+            # a literal after a copy of length 2: the row of insert code 1 is read early
+            return rng.choice([c for c in candidates if c[1] == self.long] or candidates)
+        if self.long is not None and rng.random() < 0.5:
+            spread = [c for c in candidates if c[1] >= min(self.long, 10)]
+            if spread:
+                return rng.choice(spread)
+        after_pair = self.after_pair(1)
+        self.seat = None
+        if after_pair and rng.random() < (0.95 if self.focus else 0.7):
+            # the entry that the copy two back has just pushed, or one to three either side,
+            # in any slot
+            offset = rng.randint(-3, 3)
+            near = [c for c in candidates if c[0] - ring[0] == offset]
+            if near:
+                self.seat = rng.randrange(m.SLOTS)
+                return rng.choice(near)
+        wide = [r for r in ring if r >= 1024 and min(r % 1024, 1024 - r % 1024) <= 6]
+        if wide and rng.random() < 0.5:
+            near = [c for c in candidates if any(c[0] != r and abs(c[0] - r) <= 4 for r in wide)]
+            if near:
+                return rng.choice(near)
+        if not wide and self.count > 2100 and rng.random() < 0.05:
+            far = [c for c in candidates if c[0] >= 1024 and min(c[0] % 1024, 1024 - c[0] % 1024) <= 4]
+            if far:
+                return rng.choice(far)
+        if rng.random() < 0.4:
+            near = [c for c in candidates if any(c[0] != r and abs(c[0] - r) <= 4
+                                                 and c[0] >> 2 != r >> 2 for r in ring)]
+            if near:
+                return rng.choice(near)
+        if rng.random() < 0.2:
+            same = [c for c in candidates if c[0] == ring[0]]
+            if same:
+                return rng.choice(same)
+        if rng.random() < (0.9 if self.focus else 0.75):
+            short = [c for c in candidates if c[1] == 2]
+            if short:
+                return rng.choice(short)
+        return candidates[0]
+
+    def after_pair(self, gap):
+        """The position being built follows a copy of length 2 and gap - 1 literals."""
+        steps = self.parser.steps
+        if gap == 1:
+            return (self.parser.covered == 1 and bool(steps) and steps[-1].decision == "copy"
+                    and steps[-1].slots[steps[-1].best][2] == 2)
+        return (self.parser.covered == 0 and len(steps) > 1 and steps[-1].covered
+                and steps[-2].decision == "copy" and steps[-2].slots[steps[-2].best][2] == 2)
+
+    def seated(self, pick, lower):
+        """The pick among the lower candidates, in the slot that favourite asked for if it can."""
+        lower = lower[:max(self.rng.choice([0, 1, 2, 3, 4, 4, 4, 4]), self.seat or 0)]
+        self.rng.shuffle(lower)
+        seat = self.seat if self.seat is not None and self.seat <= len(lower) else self.rng.randint(0, len(lower))
+        return lower[:seat] + [pick] + lower[seat:]
+
+    def est_rest(self, candidate):
+        d, length = candidate
+        return m.estimate_term(self.tables, self.params, 0, d, length)
+
+
+def edge_stream(tables, params, rng, count, spread=None, runs=0, focus=False):
+    stream = EdgeStream(tables, params, rng, count, spread, runs, focus).build()
+    m.check_stream(stream.positions)
+    return stream, []
+
+
 # statistics
 
 @dataclass
@@ -1094,6 +1389,30 @@ def check_tables_matter(name, table_words, links, registers):
 RULES = []
 
 
+def dense_case(name, rng, dense_tables):
+    c = Collector()
+    plan = [(4600, m.StreamParams(0, 1, 3, 0, 14)), (1, None), (900, m.StreamParams(1, 0, 0, 2, 12)),
+            (2, None), (700, m.StreamParams(2, 2, 15, 3, 18)), (3, None),
+            (1200, m.StreamParams(3, 3, 7, 1, 10)), (400, m.StreamParams(4, 0, 9, 0, 24)),
+            (5000, m.StreamParams(5, 0, 2, 1, 16)), (4000, m.StreamParams(2, 1, 5, 2, 15)),
+            (4000, m.StreamParams(3, 2, 11, 0, 17)), (3000, m.StreamParams(0, 3, 1, 2, 12)),
+            (2500, m.StreamParams(1, 1, 0, 3, 20))]
+    for number, (count, params) in enumerate(plan):
+        c.add(edge_stream(dense_tables, params or stream_params(rng), rng, count, runs=number >= 10))
+    # the map is loaded first with other clusters, then rewritten with its last word first
+    first_map = m.Tables(dense_tables.litcost, dense_tables.cmd, dense_tables.dist,
+                         [15 - cluster for cluster in dense_tables.cmap], dense_tables.litest)
+    image = dense_tables.words()
+    dense_writes = full_writes(first_map) + [(m.CMAP_BASE + word, image[m.CMAP_BASE + word])
+                                             for word in (3, 0, 1, 2)]
+    needs = {f"short{code}": 30 for code in range(16)}
+    needs.update({"copies": 3000, "lazy": 600, "ties": 1000, "gain_zero": 1000, "estimate_equal": 300,
+                  "len2": 500, "back_to_back": 700, "dropped": 1000, "long": 1500, "direct": 300,
+                  "max_ic": 15, "positions": 26000})
+    run_engine_case(name, dense_writes, c, needs,
+        "decisions on the edge of every comparison, costs over the full 8-bit range (R1, R3)")
+
+
 def engine_cases():
     workload_tables = plausible_tables(random.Random(7932))
     writes = full_writes(workload_tables)
@@ -1199,6 +1518,23 @@ def engine_cases():
         "window_only": 2, "pos_plus_one": 2, "edge_pos": 1, "edge_window": 2, "dropped": 2,
         "lazy": 10, "short0": 4, "gain_zero": 1},
         "decision loop outcomes, window and pos edges (R1, R3, R17)")
+
+    # dense and dense_b: the same plan on two seeds and two images
+    for name, seed, image_seed in (("dense", 107, 61), ("dense_b", 109, 71)):
+        dense_case(name, random.Random(seed), costly_tables(random.Random(image_seed)))
+
+    # dense_long: copies of every length code, on a literal estimate of a few quarter bits
+    rng = random.Random(108)
+    long_tables = costly_tables(random.Random(67))
+    long_tables.litest = 2
+    c = Collector()
+    for count, params in [(3000, m.StreamParams(0, 2, 1, 2, 13)), (2, None),
+                          (2500, m.StreamParams(5, 1, 6, 0, 24))]:
+        c.add(edge_stream(long_tables, params or stream_params(rng), rng, count,
+                          spread=range(len(m.COPY_CODES))))
+    run_engine_case("dense_long", full_writes(long_tables), c, {
+        "copies": 200, "lazy": 80, "ties": 60, "gain_zero": 50, "len2": 40, "long": 90, "max_cc": 21},
+        "long copies on the edge of their gains, rows 0 and 1 at every copy code (R1)")
 
     # fullrun
     rng = random.Random(105)
@@ -1354,6 +1690,25 @@ def top_cases():
         "back_to_back": 12, "ties": 2, "estimate_equal": 1, "window_only": 2,
         "pos_plus_one": 2, "edge_window": 2, "dropped": 2, "gain_zero": 1},
         "engine review sequences on the top's links (R1, R3, R17)")
+
+    # dense: decisions on the edge of their comparisons on every link, one image in every engine
+    rng = random.Random(207)
+    dense_tables = costly_tables(random.Random(73))
+    params = [m.StreamParams(0, 3, 9, 0, 14), m.StreamParams(1, 0, 2, 1, 13),
+              m.StreamParams(2, 1, 4, 2, 12), m.StreamParams(3, 2, 13, 3, 16),
+              m.StreamParams(4, 1, 1, 0, 20), m.StreamParams(5, 0, 15, 2, 11)]
+    links = []
+    for link in range(m.LINKS):
+        c = Collector()
+        for count in (3000, 2, 2200, 1, 1200):
+            c.add(edge_stream(dense_tables, params[link], rng, count, runs=2 if link == 2 and count > 1000 else 0,
+                              spread=range(6, 12), focus=True))
+        links.append(c)
+    needs = {f"short{code}": 15 for code in range(16)}
+    needs.update({"copies": 3000, "lazy": 500, "ties": 800, "gain_zero": 800, "len2": 500,
+                  "long": 1000, "max_ic": 15})
+    run_top_case("dense", registers_for(params), m.table_load(0x3F, dense_tables.words()), links,
+                 needs, "decisions on the edge of every comparison in every engine (R1, R3)")
 
     # lit2copy
     rng = random.Random(205)
