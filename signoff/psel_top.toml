@@ -1,6 +1,9 @@
 include = "signoff/psel_top.limits.toml"
 design = "design.json"
 
+# aclk is clk divided by two outside, with aligned rising edges, and the two are timed together
+related_clocks = [["clk", "aclk"]]
+
 # memories: the kit models two, the project models the others with their LEF pins
 [[macro]]
 name = "fakeram_256x128"
@@ -44,3 +47,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# AXI write data above the widest register field, and the strobe of its byte
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no register has a field in bits 31:18, and writes to bits without a field are ignored"
+
+# scan data into the engines is used only in shift mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_eng*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in the functional mode, so no engine flop takes its scan input; the chains are timed in shift mode"

@@ -1,0 +1,88 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+the flow's own figures after extraction at SS (setup) and FF (hold) unless
+the record says sign-off. Areas are utilization of cells, taps and macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - ce22eaf
+     - engine
+     - synthesis at 4, 5 and 6 slots
+     - +0, +1, +4 (estimate)
+     -
+     -
+     -
+     -
+     - 34,620, 44,105, 55,405 cells
+     - sizing.rst
+   * - P1
+     - f74359d (tree)
+     - engine, 6 slots
+     - clock tree
+     - +4.3
+     - 0
+     - +10.0
+     - none
+     -
+     - 62%
+     - layout.rst
+   * - P2
+     - f74359d (tree)
+     - top, on P1's views
+     - placement
+     - +18.0
+     - 0
+     - +7.1 (ideal clocks)
+     - none
+     -
+     - 83%
+     - layout.rst
+   * - R1
+     - 6beab36
+     - engine, 5 slots
+     - final, GDS
+     - +15.3 (sign-off +22.6)
+     - 0
+     - +10.4 (sign-off +10.0)
+     - none
+     - 0
+     - 60.8%
+     - layout.rst, signoff.rst
+   * - R1
+     - 6beab36
+     - top, on R1's engine
+     - final, GDS
+     - +11.0
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 83%
+     - layout.rst, signoff.rst
+   * - M1
+     - d96e6fc, 62131e5
+     - both
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - verification.rst

@@ -1,0 +1,85 @@
+Verification runs
+=================
+
+Benches
+-------
+
+``signoff run --only lock,design,bench`` at commit b118c01 (5 slots):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs
+     - result
+     - figures
+   * - engine
+     - 8
+     - 8 of 8 pass
+     - engine latency 11 cycles (limit 12)
+   * - top
+     - 11
+     - 11 of 11 pass
+     - latency 15 cycles (limit 18), throughput 7.5 GB/s (limit 7.5)
+
+With 6 slots, before commit d96e6fc, the top's ``reset_min`` run failed::
+
+    ERROR at edge 2054 (reset_min): engine 0, link 0 command record 1: got 140000000000026e, expected 08000000000000cc
+
+The run reset the core within a cycle of a load's last table word, whose
+writes were still in the broadcast's pipeline, and then marked the engines
+loaded with a header-only load. The specification now states that such a
+load must be made again (*PSEL interface*, section Table port), and the run
+leaves eight cycles there. The zero-gap case is not tested.
+
+Mutants and the Yosys reading of the RTL
+----------------------------------------
+
+The first mutants run of the engine (commit f6ebac5) stopped before drawing
+any mutant::
+
+    with no mutant on, run test=workload of psel_engine_tb does not pass on the RTL as Yosys reads it:
+    ERROR at edge 1156 (workload): command record 15: got 0800010280028004, expected 0800018280000002
+
+The units were read by Yosys one at a time and each was put back into the
+simulation in place of its source. Only ``psel_litcost`` failed: the
+context functions, written with returns inside a case, and the context map,
+written through an indexed part-select of a packed array, were read
+differently by the two front ends. Commit d96e6fc writes them with plain
+result variables and a case on the map word. The Yosys reading then passes
+workload, review and boundaries, and the mutants check runs.
+
+.. list-table:: Mutants at 5 slots
+   :header-rows: 1
+
+   * - level
+     - commit
+     - all modules
+     - control logic
+     - time
+   * - engine
+     - d96e6fc
+     - 17 of 30 caught (26 needed)
+     - below the bar (5 control survivors)
+     - 252 s
+   * - top
+     - d96e6fc
+     - 23 of 30 caught (26 needed)
+     - passed
+     - 404 s
+
+The survivors lie mostly in the scorer's comparisons and ring-distance
+checks, the intake's slot data, the command builder's byte holding and
+buffer-full logic, and the cost rows. Denser cases for them are the next
+work; both rows stand in signoff/pending until then.
+
+Scan and reset checks
+---------------------
+
+``make scan-sim xprop`` on placed netlists of the working tree before commit
+a1d1fea: the 8 engine chains (970 to 971 flops) and all 57 top chains shift
+64 bits of 0011 and 128 random bits through unchanged, and after the
+minimum resets no control output of either level is unknown for 200 cycles,
+on RTL and synthesized netlists. Broken copies (a bypassed flop, an SE tied
+low, a cut netlist, swapped scan inputs, an SI tied low, no reset) each
+failed the check that covers them.
