@@ -232,10 +232,14 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine is about 196 x 98 um (2:1). Its outline is sized so that the
-routed engine sits at 63% utilization of cells, taps and macros over the
-core, taking the routed cell area as 1.2 times the synthesized area until it
-is measured. Signals and power use M1 to M6, with the supply pins on M6. The
+The engine is 216.00 x 103.68 um (2.08:1). Its outline is sized so that
+the routed engine sits near 63% utilization of cells, taps and macros over
+the core. The first layouts grew the synthesized cell area by 1.20 at
+placement and 1.30 after the clock tree and hold repair, so the core holds
+1.32 times the synthesized 5,951 um2 of cells with 5,469 um2 of SRAMs at
+63%, on 3960 sites by 376 rows. The die height is a multiple of 8.64 um, the
+grid on which the rows and the M4 and M6 tracks meet, so that the top can
+place every engine with its pins on its own tracks. Signals and power use M1 to M6, with the supply pins on M6. The
 signal pins lie on the west edge (in R0, the spine side) on M4 and M6.
 
 Every SRAM signal pin lies on M4 at the macro's left edge, and M1 to M4 are
@@ -269,11 +273,12 @@ SRAM's pins for hold buffers.
 Top
 ~~~
 
-The top is about 492 x 330 um (3:2). The engines stand in two columns of
-three. The spine, about 92 um wide, is what the outline leaves between the
-columns. It holds the dispatcher at its north end, the broadcast and
+The top is 518.40 x 345.60 um (3:2). The engines stand in two columns of
+three, on multiples of 8.64 um. The spine, 78.4 um wide, is what the
+outline leaves between the columns. It holds the dispatcher at its north end, the broadcast and
 register file in the middle and the collector at its south end. Channels
-between engine rows and at the north and south edges are at most 12 um.
+between engine rows and at the north and south edges are 8.64 um, against
+a limit of 12 um.
 
 .. list-table::
    :header-rows: 1
