@@ -68,10 +68,25 @@ workload, review and boundaries, and the mutants check runs.
      - passed
      - 404 s
 
-The survivors lie mostly in the scorer's comparisons and ring-distance
+After the dense cases of commit 62131e5 the engine catches 29 of 30 over all
+modules and 17 of 20 in control logic, and passes; the top catches 24 of 30
+and passes in control logic. Before them the survivors lay mostly in the
+scorer's comparisons and ring-distance
 checks, the intake's slot data, the command builder's byte holding and
-buffer-full logic, and the cost rows. Denser cases for them are the next
-work; both rows stand in signoff/pending until then.
+buffer-full logic, and the cost rows. The top's row stands in
+signoff/pending.
+
+Gate simulation
+---------------
+
+The engine's gate simulation of run R1 failed every run at the first edge::
+
+    ERROR at edge 1 (workload): transfer while the engine is in reset: cin_credit 0 cmd_valid 1 lit_valid 0
+
+Gate simulation starts the netlist's registers at random, and the bench
+judged the outputs before the reset had reached them. From commit df5a2e2
+the bench judges them from the third edge, and gatesim passes 22 of 22 on
+the synthesized and final netlists of R1.
 
 Scan and reset checks
 ---------------------
