@@ -274,7 +274,8 @@ Top
 ~~~
 
 The top is 518.40 x 345.60 um (3:2). The engines stand in two columns of
-three, on multiples of 8.64 um. The spine, 78.4 um wide, is what the
+three, each with its lower edge on a multiple of 8.64 um, so that its pins
+meet the top's M4 and M6 tracks. The spine, 78.4 um wide, is what the
 outline leaves between the columns. It holds the dispatcher at its north end, the broadcast and
 register file in the middle and the collector at its south end. Channels
 between engine rows and at the north and south edges are 8.64 um, against

@@ -343,16 +343,30 @@ def damage(text):
     return faults
 
 
+def platform_lefs():
+    return sorted(glob.glob(os.path.join(
+        os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")),
+        "lef", "*.lef")))
+
+
 def main():
+    # the top has checks of its own, with their own options
+    level = argparse.ArgumentParser(add_help=False, allow_abbrev=False)
+    level.add_argument("--level", choices=["psel_engine", "psel_top"], default="psel_engine")
+    if level.parse_known_args()[0].level == "psel_top":
+        import check_top_floorplan
+        check_top_floorplan.main()
+        return
+
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
+    parser.add_argument("--level", choices=["psel_engine", "psel_top"], default="psel_engine",
+                        help="the level of the DEF; psel_top takes the options of check_top_floorplan.py")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's cells and SRAMs)")
     parser.add_argument("--selftest", action="store_true", help="also damage the DEF and expect each fault")
     args = parser.parse_args()
 
-    lef_paths = args.lef or sorted(glob.glob(os.path.join(
-        os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")),
-        "lef", "*.lef")))
+    lef_paths = args.lef or platform_lefs()
     if not lef_paths:
         sys.exit("check_floorplan: no LEF found")
     lefs = read_lefs(lef_paths)
