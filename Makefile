@@ -17,7 +17,7 @@ STAMP := $(PYTHON) flow/scripts/stamp.py
 SIGNOFF ?= signoff
 
 .PHONY: all cases synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine final-engine \
-	views-engine picture-engine \
+	views-engine picture-engine layout-figures \
 	synth-top floorplan-top place-top cts-top route-top eco-top final-top ci ci-flow ci-checks signoff picture-top clean FORCE
 
 all: place-engine views-engine place-top
@@ -147,11 +147,7 @@ route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 
-# checks on every landing: the flow runs at full size through the last stage that each level has
-STAGE_ORDER := floorplan pdn scan place cts route eco final
-TOP_STAGES := $(basename $(notdir $(wildcard flow/psel_top/*.tcl)))
-TOP_LAST := $(lastword $(foreach stage,$(STAGE_ORDER),$(filter $(stage),$(TOP_STAGES))))
-TOP_EARLY := $(if $(filter place cts route eco final,$(TOP_LAST)),$(TOP)/place.def,$(TOP)/synth.v)
+# checks on every landing: the flow of both levels to GDS
 
 ci: ci-checks ci-flow
 
@@ -160,11 +156,22 @@ ci-checks:
 	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,mutants
 
-ci-flow: final-engine $(if $(TOP_LAST),$(TOP)/$(TOP_LAST).odb,$(TOP)/synth.v)
+ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py $(ENGINE)/place.def
-	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def
-	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP_EARLY)
+	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top --selftest $(TOP)/place.def
+	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/place.def
+	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/final.def
+	$(MAKE) layout-figures
+	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/psel_engine_early
+	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/psel_top_early
+	$(SIGNOFF) run signoff/psel_engine.toml --only slack --out $(BUILD)/signoff/psel_engine_slack
+	$(SIGNOFF) run signoff/psel_top.toml --only slack --out $(BUILD)/signoff/psel_top_slack
+
+# utilization of the routed engine and SLVT shares per level and over the subsystem
+layout-figures: final-engine final-top
+	$(PYTHON) flow/scripts/layout_figures.py --engine $(ENGINE)/final.def --top $(TOP)/final.def \
+		--lef $(ENGINE)/views/psel_engine.lef
 
 # every level to GDS and the whole sign-off, engine first, then the project's own checks
 signoff: final-engine final-top
