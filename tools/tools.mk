@@ -21,3 +21,10 @@ SIM_FOUR_STATE = $(SIM) sim -nospecify -f "$$SIM_FILES" --top "$$SIM_TOP" $$SIM_
 SIM_TWO_STATE = $(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal --x-initial unique --x-assign unique \
 	-f "$$SIM_FILES" --top-module "$$SIM_TOP" -Mdir "$$SIM_DIR" && "$$SIM_DIR/V$$SIM_TOP" +verilator+rand+reset+2 $$SIM_ARGS
 export SIM_FOUR_STATE SIM_TWO_STATE
+
+# equivalence of a final netlist with the RTL: design description, netlist, constraints, output folder, views of hardened blocks
+EQUIV_SCRIPT := tools/equiv.py
+EQUIV_BUDGET ?= 600
+equiv_run = $(PYTHON) $(EQUIV_SCRIPT) --design $(1) --netlist $(2) --sdc $(3) --hints $(dir $(2))stages --out $(4) \
+	$(foreach view,$(5),--macro $(view)) --remove-port scan_out --synth $(SYNTH) --checker $(EQUIV) \
+	--threads $(THREADS) --budget $(EQUIV_BUDGET)
