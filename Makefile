@@ -17,7 +17,7 @@ STAMP := $(PYTHON) flow/scripts/stamp.py
 SIGNOFF ?= signoff
 
 .PHONY: all cases synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine final-engine \
-	views-engine picture-engine layout-figures \
+	views-engine picture-engine layout-figures equiv flat-timing \
 	synth-top floorplan-top place-top cts-top route-top eco-top final-top ci ci-flow ci-checks signoff picture-top clean FORCE
 
 all: place-engine views-engine place-top
@@ -162,11 +162,32 @@ ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top --selftest $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/final.def
-	$(MAKE) layout-figures
+	$(MAKE) layout-figures equiv flat-timing
 	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/psel_engine_early
 	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/psel_top_early
 	$(SIGNOFF) run signoff/psel_engine.toml --only slack --out $(BUILD)/signoff/psel_engine_slack
 	$(SIGNOFF) run signoff/psel_top.toml --only slack --out $(BUILD)/signoff/psel_top_slack
+
+# equivalence of the final netlists with the RTL, with the engine compared at its pins in the top
+EQUIV_DIR := $(BUILD)/equiv
+.PHONY: equiv
+$(ENGINE)/final.v: $(ENGINE)/final.odb ;
+$(TOP)/final.v: $(TOP)/final.odb ;
+
+equiv: $(ENGINE)/final.v $(TOP)/final.v $(ENGINE)/views/psel_engine_SS.lib
+	@status=0; \
+	$(call equiv_run,$(ENGINE_DESIGN),$(ENGINE)/final.v,constraints/psel_engine.func.sdc,$(EQUIV_DIR)/psel_engine) \
+		|| status=1; \
+	$(call equiv_run,$(TOP_DESIGN),$(TOP)/final.v,constraints/psel_top.func.sdc,$(EQUIV_DIR)/psel_top,$(ENGINE)/views/psel_engine_SS.lib) \
+		|| status=1; \
+	exit $$status
+
+# flat timing of both routed levels, one session a corner and mode
+FLAT := $(BUILD)/flat
+.PHONY: flat-timing
+flat-timing: final-engine final-top
+	$(PYTHON) flow/scripts/flat_timing.py --command '$(call pnr_run,$(FLAT),)' \
+		--engine $(ENGINE) --top $(TOP) --out $(FLAT)
 
 # utilization of the routed engine and SLVT shares per level and over the subsystem
 layout-figures: final-engine final-top
@@ -178,6 +199,7 @@ signoff: final-engine final-top
 	$(SIGNOFF) run signoff/psel_engine.toml
 	$(SIGNOFF) run signoff/psel_top.toml
 	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
+	$(MAKE) equiv flat-timing layout-figures
 
 clean:
 	rm -rf $(ENGINE) $(TOP)

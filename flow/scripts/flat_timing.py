@@ -14,6 +14,10 @@ from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parent
 REPOSITORY = SCRIPTS.parent.parent
+# clock limits over both levels, as specified
+INSERTION_LIMIT = 650.0
+SKEW_LIMIT = 120.0
+
 SESSIONS = [("SS", "func"), ("SS", "shift"), ("FF", "func"), ("FF", "shift")]
 ENGINES = [f"u_eng{index}" for index in range(6)]
 CLOCKS = ["clk", "aclk"]
@@ -205,6 +209,19 @@ def check_session(folder, corner, mode):
     }
 
 
+def limits(session):
+    problems = [f"{caption(name)} has {path['slack']:.2f} ps of slack" for name, path in session["paths"].items()
+                if path["slack"] < 0]
+    for clock, figures in session["clocks"].items():
+        if figures["max"] > INSERTION_LIMIT:
+            problems.append(f"{clock} arrives {figures['max']:.2f} ps after its port, over {INSERTION_LIMIT} ps")
+        if figures["skew"] > SKEW_LIMIT:
+            problems.append(f"{clock} skew is {figures['skew']:.2f} ps, over {SKEW_LIMIT} ps")
+    if session["unconstrained"]:
+        problems.append(f"{session['unconstrained']} unconstrained endpoints")
+    return problems
+
+
 def run(command, script, environment, log):
     line = f"{command} {shlex.quote(str(script))}"
     with open(log, "w") as channel:
@@ -284,6 +301,9 @@ def main():
             results[name] = check_session(out / f"{corner}_{mode}", corner, mode)
         except Fault as fault:
             faults.append(f"{name}: {fault}")
+
+    for name, session in results.items():
+        faults += [f"{name}: {problem}" for problem in limits(session)]
 
     lines = table(results)
     widths = [max(len(line[column]) for line in lines) for column in range(len(lines[0]))]
