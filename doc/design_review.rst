@@ -152,7 +152,8 @@ recorded in runs/.
      - A stream may start on its engine directly after the previous stream's
        last position. The full drain stays for table loads, clock gating and
        a link moving to another engine.
-     - ``top:workload`` (back-to-back streams), ``engine:boundaries``
+     - ``top:workload`` (back-to-back streams), ``top:shared`` (a link
+       moving between engines waits for the drain), ``engine:boundaries``
    * - S3
      - Fixed priority lets one link hold a shared engine for ever.
      - serious

@@ -10,10 +10,12 @@
 # engine/dense_long  long copies on a literal estimate of 2, every copy code on the edge
 # top/workload       six links of back-to-back text streams, one load to every engine
 # top/latency        six short links with the latency sequence
-# top/shared         links 0 and 1 on engine 0, links 4 and 5 on engine 5, masked loads
+# top/shared         links 0 and 1 on engine 0, links 4 and 5 on engine 5, masked loads, then on
+#                    every link a stream with a long literal tail and one that moves engine
 # top/review         the engine review sequences spread over the six links
 # top/lit2copy       a literal and a copy of length 2, repeated on every link
-# top/dense          decisions on the edge of every comparison on all six links
+# top/dense          decisions on the edge of every comparison on all six links, then every
+#                    outcome of the decision loop probed on every link, long runs among them
 # top/tables         six single-engine loads of different images
 
 import random
@@ -1088,6 +1090,274 @@ def edge_stream(tables, params, rng, count, spread=None, runs=0, focus=False):
     return stream, []
 
 
+# outcome probes
+# each outcome of the decision loop is set up in turn (a push of every slot by a copy of
+# length 2 two positions back, run 1, run 0 and the assumed run), and a target slot is put
+# just above or just below its decision: the gain of 0 where a literal cost reaches it,
+# otherwise a rival slot one or two quarter bits away. every copy is followed by positions
+# without a valid slot, so no lazy estimate takes part.
+
+NO_SLOT = m.Position(0, ((0, 0),) * m.CANDIDATES)
+
+
+def any_slot(distance, length, ring):
+    return True
+
+
+class ProbeStream:
+    def __init__(self, tables, params, rng):
+        self.tables = tables
+        self.params = params
+        self.rng = rng
+        self.parser = m.StreamParser(tables, params)
+        self.positions = []
+        self.by_lit = {}
+        self.goals = {}
+        self.met = {}
+
+    def invalid(self, pos):
+        rng = self.rng
+        kind = rng.random()
+        if kind < 0.3:
+            return (0, 0)
+        if kind < 0.45:
+            return (rng.randint(1, max(1, pos)), 1)
+        if kind < 0.6:
+            return (0, rng.randint(2, 40))
+        if kind < 0.85:
+            return (min(BOUND_22, pos + 1 + rng.randrange(4)), rng.randint(2, 40))
+        return (min(BOUND_22, self.params.window + 1 + rng.randrange(3)), 2)
+
+    def add(self, byte, valid):
+        """A position with the given valid candidates in slot order and junk between them."""
+        pos = self.parser.pos
+        row = list(valid)
+        while len(row) < m.CANDIDATES:
+            row.insert(self.rng.randrange(len(row) + 1), self.invalid(pos))
+        position = m.Position(byte, tuple(row))
+        self.positions.append(position)
+        return self.parser.step(position, NO_SLOT, False)
+
+    def quiet(self):
+        return self.add(self.rng.randrange(256), [])
+
+    def settle(self):
+        while self.parser.covered:
+            self.quiet()
+
+    def outcome(self):
+        """The outcome that the next position is decided on."""
+        steps, index = self.parser.steps, self.parser.pos
+        if index < 2:
+            return ("run", index)
+        back2 = steps[index - 2]
+        if back2.decision == "copy" and back2.slots[back2.best][2] == 2:
+            return ("push", back2.best) if back2.dcode != 0 else ("run", 0)
+        if index >= 3:
+            back3 = steps[index - 3]
+            if back3.decision == "copy" and back3.slots[back3.best][2] in (2, 3):
+                return ("run", 1 if back3.slots[back3.best][2] == 2 else 0)
+        return ("assumed",)
+
+    def byte_for(self, low, high, p1, p2):
+        """A byte whose literal cost after p1 and p2 lies in low to high, or None."""
+        key = (p1, p2)
+        if key not in self.by_lit:
+            table = {}
+            for byte in range(256):
+                table.setdefault(self.tables.literal_cost(self.params.mode, byte, p1, p2), []).append(byte)
+            self.by_lit = {key: table}
+        lits = [lit for lit in self.by_lit[key] if low <= lit <= high]
+        if not lits:
+            return None
+        return self.rng.choice(self.by_lit[key][self.rng.choice(lits)])
+
+    def distances(self, pos, ring):
+        rng = self.rng
+        top = min(pos, self.params.window)
+        found = {r + o for r in ring for o in range(-3, 4)}
+        found |= {rng.randint(1, max(1, top)) for _ in range(10)}
+        found |= set(range(1, 7))
+        found |= {self.params.ndirect + o for o in (-1, 0, 1, 2)}
+        near = [d for d in LANDMARKS if d <= top]
+        found |= set(rng.sample(near, min(6, len(near))))
+        return sorted(d for d in found if 1 <= d <= top)
+
+    def probe(self, wanted, lengths, seat, won, edge_only=False, near=()):
+        """Target slot at seat, won or lost by a quarter bit or two; the step, or None."""
+        rng, tables, params = self.rng, self.tables, self.params
+        ring, run = tuple(self.parser.ring), len(self.parser.run)
+        pos, p1, p2 = self.parser.pos, self.parser.p1, self.parser.p2
+        distances = self.distances(pos, ring)
+        rivals = {(d, n) for d in distances for n in (2, 3, 4, 6, 9, 13) + tuple(near)}
+        targets = []
+        for n in lengths:
+            choices = [(d, n) for d in distances if wanted(d, n, ring)]
+            targets += rng.sample(choices, min(3, len(choices)))
+        rest = {c: m.slot_gain(tables, params, ring, run, 0, *c) for c in rivals | set(targets)}
+        for target in targets:
+            high = rest[target]
+            lower = [c for c in rest if c[0] != target[0] and rest[c] < high]
+            rng.shuffle(lower)
+            # against the gain of 0
+            gain = rng.choice([1, 2] if won else [-1, 0])
+            byte = self.byte_for(gain - high, gain - high, p1, p2)
+            if byte is not None and len(lower) >= seat:
+                after = lower[seat:seat + rng.randint(0, 4 - seat)] if seat < 4 else []
+                return self.add(byte, lower[:seat] + [target] + after)
+            if edge_only:
+                continue
+            # against a rival: equal gains go to the lower slot
+            code = m.copy_code(target[1])[0]
+            margin = rng.choice([0, 1, 2])
+            rival_rest = high - margin if won else high + margin
+            matches = [c for c in rest if rest[c] == rival_rest and c[0] != target[0]
+                       and m.copy_code(c[1])[0] != code]
+            lowest = min(high, rival_rest)
+            byte = self.byte_for(1 - lowest, 255, p1, p2)
+            lower = [c for c in lower if rest[c] < lowest]
+            if not matches or byte is None:
+                continue
+            rival = rng.choice(matches)
+            lower = [c for c in lower if c[0] != rival[0]]
+            if margin == 0:
+                first = not won
+            else:
+                first = seat == m.SLOTS - 1 or (seat > 0 and rng.random() < 0.5)
+            if len(lower) < seat - first or (first and seat == 0):
+                continue
+            before = lower[:seat - first]
+            if first:
+                before.insert(rng.randrange(seat), rival)
+                return self.add(byte, before + [target])
+            return self.add(byte, before + [target, rival])
+        return None
+
+    def setup(self, goal):
+        """Positions that lead to the outcome of goal, False when none were found."""
+        outcome = goal[0]
+        if outcome == "assumed":
+            self.quiet()
+            return True
+        seat = goal[1] if outcome == "push" else self.rng.randrange(m.SLOTS)
+        if outcome == "push":
+            wanted = lambda distance, length, ring: m.short_code(distance, ring) != 0
+            lengths = [2]
+        elif goal[1] == 1:
+            wanted, lengths = any_slot, [2]
+        else:
+            wanted, lengths = any_slot, [3]
+        step = self.probe(wanted, lengths, seat, True)
+        if step is None or step.decision != "copy":
+            self.quiet()
+            return False
+        self.settle()
+        if outcome == "run" and goal[1] == 1:
+            self.quiet()
+        return True
+
+    def target(self, goal):
+        """The probe of one goal at the current position, True when it was placed."""
+        outcome, seat, won = goal[0], goal[-2], goal[-1]
+        near = []
+        if goal[-3][0] == "short":
+            code = goal[-3][1]
+            wanted = lambda distance, length, ring: m.short_code(distance, ring) == code
+            lengths = [2, 3, 4, 6, 9, 12]
+        else:
+            base, bits = m.COPY_CODES[goal[-3][1]]
+            wanted = any_slot
+            lengths = list(range(base, base + min(1 << bits, 4)))
+            near = [n for n in (base - 2, base - 1, base + (1 << bits)) if n >= 2]
+        step = self.probe(wanted, lengths, seat, won, near=near)
+        if step is None:
+            return False
+        if step.decision == "copy":
+            self.settle()
+        else:
+            self.quiet()
+        return True
+
+    def long_run(self, count):
+        """A literal run of count with a slot just short of a copy at every other position."""
+        for index in range(count):
+            if index % 2 or self.probe(any_slot, [2, 3, 4, 6], self.rng.randrange(3), False,
+                                       edge_only=True) is None:
+                self.quiet()
+        self.probe(any_slot, [2, 3, 4, 6], 0, True, edge_only=True)
+        self.settle()
+
+    def build(self, runs):
+        rng = self.rng
+        for _ in range(40):
+            self.quiet()
+        goals = []
+        for won in (False, True):
+            for seat in range(m.SLOTS):
+                for code in range(16):
+                    goals += [("push", j, ("short", code), seat, won) for j in range(m.SLOTS)]
+                    goals.append(("assumed", ("short", code), seat, won))
+            for code in range(16):
+                goals += [("run", r, ("copy", code), rng.randrange(m.SLOTS), won) for r in (0, 1)]
+        tries = {goal: 0 for goal in goals}
+        runs = list(runs)
+        while tries:
+            if runs and rng.random() < 0.004:
+                self.long_run(runs.pop())
+            outcome = self.outcome()
+            open_goals = [g for g in tries if g[:len(outcome)] == outcome]
+            if open_goals:
+                goal = rng.choice(open_goals)
+                if self.target(goal):
+                    self.met[goal[0]] = self.met.get(goal[0], 0) + 1
+                    del tries[goal]
+                    continue
+                self.quiet()
+            else:
+                goal = rng.choice(list(tries))
+                if self.setup(goal):
+                    continue
+            tries[goal] += 1
+            if tries[goal] >= 3:
+                del tries[goal]
+        for count in runs:
+            self.long_run(count)
+        self.goals = {}
+        for goal in goals:
+            self.goals[goal[0]] = self.goals.get(goal[0], 0) + 1
+
+        # every valid candidate must fit before the stream end
+        need = 0
+        for index, position in enumerate(self.positions):
+            slots, dropped = m.select_slots(position, index, False, self.params.window)
+            need = max([need] + [index + n for _, _, n in slots + dropped])
+        while len(self.positions) < need or self.parser.covered:
+            self.quiet()
+        last = m.Position(rng.randrange(256), tuple(self.invalid(self.parser.pos) for _ in range(m.CANDIDATES)))
+        self.positions.append(last)
+        self.parser.step(last, None, True)
+        count = len(self.positions)
+        positions = [m.Position(p.byte, tuple((d, min(n, count - i)) for d, n in p.candidates))
+                     for i, p in enumerate(self.positions)]
+        stream = m.Stream(self.params, positions)
+        check = m.parse_stream(self.tables, self.params, positions)
+        if check.commands != self.parser.commands:
+            raise CaseError("a probe stream decodes differently from the parse that built it")
+        return stream
+
+
+def probe_stream(tables, params, rng, runs=()):
+    builder = ProbeStream(tables, params, rng)
+    stream = builder.build(runs)
+    met = " ".join(f"{outcome} {builder.met.get(outcome, 0)}/{total}"
+                   for outcome, total in sorted(builder.goals.items()))
+    print(f"  link {params.link} outcome probes: {met}, {len(stream.positions)} positions")
+    for outcome, total in builder.goals.items():
+        if 10 * builder.met.get(outcome, 0) < 9 * total:
+            raise CaseError(f"link {params.link}: fewer than 90% of the {outcome} probes were placed")
+    return stream, []
+
+
 # statistics
 
 @dataclass
@@ -1639,9 +1909,9 @@ def top_cases():
     second = plausible_tables(random.Random(41))
     third = plausible_tables(random.Random(43))
     bind = 0 | 0 << 3 | 2 << 6 | 3 << 9 | 5 << 12 | 7 << 15
-    table_words = (load_all + m.table_load(0x01, [tables.litest + 9], start=m.LITEST_ADDRESS)
+    table_words = (load_all + m.table_load(0x03, [tables.litest + 9], start=m.LITEST_ADDRESS)
                    + m.table_load(0x0C, second.words())
-                   + m.table_load(0x20, third.words()[m.DIST_BASE:m.CMAP_BASE],
+                   + m.table_load(0x30, third.words()[m.DIST_BASE:m.CMAP_BASE],
                                   start=m.DIST_BASE))
     params = [link_params(rng, link) for link in range(m.LINKS)]
     links = []
@@ -1656,6 +1926,26 @@ def top_cases():
             c.add(build(engine_tables, params[link], rng,
                         lambda b: b.text(length, rng.choice(["prose", "html"]))))
         links.append(c)
+
+    # every link then sends a stream that ends in a long literal run, and one more that the
+    # testbench moves to the other engine of its pair (0 and 1, 2 and 3, 4 and 5 hold the same
+    # image) while the run's literals drain
+    engines = port.engine_tables()
+    for engine in (0, 2, 4):
+        if engines[engine].costs() != engines[engine + 1].costs():
+            raise CaseError(f"top/shared: engines {engine} and {engine + 1} must hold the same image")
+    tail_rng = random.Random(208)
+
+    def long_tail(b):
+        b.text(30, "prose")
+        for _ in range(500):
+            b.literal(busy=0.5)
+
+    for link in range(m.LINKS):
+        engine_tables = engines[m.bound_engine(bind, link)]
+        links[link].add(build(engine_tables, params[link], tail_rng, long_tail))
+        links[link].add(build(engine_tables, params[link], tail_rng, lambda b: b.text(60, "html")))
+
     registers = registers_for(params, bind)
     run_top_case("shared", registers, table_words, links, {"copies": 50},
                  "two links per engine, a binding value above 5, masked loads (R6, S1, S3)")
@@ -1704,6 +1994,9 @@ def top_cases():
             c.add(edge_stream(dense_tables, params[link], rng, count, runs=2 if link == 2 and count > 1000 else 0,
                               spread=range(6, 12), focus=True))
         links.append(c)
+    probe_rng = random.Random(209)
+    for link in range(m.LINKS):
+        links[link].add(probe_stream(dense_tables, params[link], probe_rng, runs=(330, 600)))
     needs = {f"short{code}": 15 for code in range(16)}
     needs.update({"copies": 3000, "lazy": 500, "ties": 800, "gain_zero": 800, "len2": 500,
                   "long": 1000, "max_ic": 15})

@@ -73,8 +73,26 @@ modules and 17 of 20 in control logic, and passes; the top catches 24 of 30
 and passes in control logic. Before them the survivors lay mostly in the
 scorer's comparisons and ring-distance
 checks, the intake's slot data, the command builder's byte holding and
-buffer-full logic, and the cost rows. The top's row stands in
-signoff/pending.
+buffer-full logic, and the cost rows.
+
+The top's six survivors at 62131e5 were each traced through the mutated
+netlist. A link moved between engines while a stream was held (only link 0
+and engines 0 and 1 see it), the insert code at the run threshold of 322
+(only with a look-ahead of two, reached with runs of 192 to 319 when the
+short stage holds), a match bit of slot 0 against short code 8, and an
+insert-row bit of copy code 8 on engine 2. ``top:shared`` now moves every
+link to the other engine of a pair loaded with the same image right after a
+stream that ends in a 500-literal run, and checks that the link takes no
+more than its input register while the old engine drains. ``top:dense``
+gains probe streams on every link that put each slot one or two quarter
+bits either side of its decision for every short code and the first two
+insert rows, and is played a second time with 15% gaps and random south
+credits. The top then catches 28 of 30 over all modules and 20 of 20 in
+control logic. The two survivors cannot change an output: an inverted
+address bit at the rows SRAM's only address pin swaps rows for reads and
+writes alike, every row being written before it is read, and the literal
+cost SRAM's enable stuck at 1 only changes read data in cycles whose data is
+never used.
 
 Gate simulation
 ---------------
