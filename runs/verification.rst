@@ -106,6 +106,15 @@ judged the outputs before the reset had reached them. From commit df5a2e2
 the bench judges them from the third edge, and gatesim passes 22 of 22 on
 the synthesized and final netlists of R1.
 
+The top's gate simulation of run R2 failed every run in the same way::
+
+    ERROR at edge 0 (workload): AXI handshake while aresetn is in effect: awready 0 wready 0 arready 0 bvalid 0 rvalid 1
+    ERROR at edge 1 (latency): cand0_ready high while the core is in reset
+
+The top bench now judges the outputs behind ``rst_n`` and ``aresetn`` from
+the second edge of each clock, once the first reset has acted, and gatesim
+passes 24 of 24 on the synthesized and final netlists of R2.
+
 Scan and reset checks
 ---------------------
 
