@@ -200,6 +200,8 @@ signoff: final-engine final-top
 	$(SIGNOFF) run signoff/psel_top.toml
 	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
 	$(MAKE) equiv flat-timing layout-figures
+	$(PYTHON) flow/scripts/ir_total.py --engine $(BUILD)/signoff/psel_engine/report.json \
+		--top $(BUILD)/signoff/psel_top/report.json
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
