@@ -189,6 +189,13 @@ flat-timing: final-engine final-top
 	$(PYTHON) flow/scripts/flat_timing.py --command '$(call pnr_run,$(FLAT),)' \
 		--engine $(ENGINE) --top $(TOP) --out $(FLAT)
 
+# standard-cell power of the flat routed design, all engines idle against full load
+POWER_DIR := $(BUILD)/power
+.PHONY: power
+power: final-engine final-top
+	$(PYTHON) tests/power/power.py --engine $(ENGINE) --top $(TOP) --out $(POWER_DIR) \
+		--layout "$(PNR) -threads $(THREADS) $(PNR_FLAGS)"
+
 # utilization of the routed engine and SLVT shares per level and over the subsystem
 layout-figures: final-engine final-top
 	$(PYTHON) flow/scripts/layout_figures.py --engine $(ENGINE)/final.def --top $(TOP)/final.def \
@@ -199,7 +206,7 @@ signoff: final-engine final-top
 	$(SIGNOFF) run signoff/psel_engine.toml
 	$(SIGNOFF) run signoff/psel_top.toml
 	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
-	$(MAKE) equiv flat-timing layout-figures
+	$(MAKE) equiv flat-timing layout-figures power
 	$(PYTHON) flow/scripts/ir_total.py --engine $(BUILD)/signoff/psel_engine/report.json \
 		--top $(BUILD)/signoff/psel_top/report.json
 
