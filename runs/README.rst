@@ -86,3 +86,47 @@ over the core.
      -
      -
      - verification.rst
+   * - R2
+     - 8c54d99
+     - engine, M5 straps at 2.16 um
+     - final, GDS, whole sign-off
+     - +27.3 (sign-off +32.3)
+     - 0
+     - +10.8 (sign-off +10.4)
+     - none
+     - 0
+     - 60.6%
+     - layout.rst, signoff.rst
+   * - R2
+     - 8c54d99
+     - top, on R2's engine
+     - final, GDS, whole sign-off
+     - +26.9 (sign-off +30.8)
+     - 0
+     - +10.7 (sign-off +6.4)
+     - none
+     - 0
+     - 83%
+     - layout.rst, signoff.rst
+   * - R2 flat
+     - 8c54d99
+     - both, flat
+     - extracted timing, power
+     - +17.2
+     - 0
+     - +9.5
+     -
+     -
+     -
+     - layout.rst
+   * - M2
+     - 54e3219
+     - top
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - verification.rst

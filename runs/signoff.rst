@@ -1,0 +1,181 @@
+Sign-off runs
+=============
+
+Whole sign-off runs of each level, engine first, each with its own output
+folder. The lines quoted are from the command's own output.
+
+R1: first whole run of the engine
+---------------------------------
+
+The routed engine of commit 6beab36 passed 24 checks. It failed ``ir``,
+``mutants``, ``gatesim`` and ``record``::
+
+    FAIL  ir           0 of 2 items passed, 730 s
+            fail drop/VDD: 0.68471 % (at most 0.5), 4.79 mV at u_cmdcost.g_dist[3].u_dist.u_ram (112.472, 28.08)
+            fail drop/VSS: 0.73143 % (at most 0.5), 5.12 mV at u_cmdcost.g_dist[3].u_dist.u_ram (112.472, 27.696)
+
+The drop sat in the distance-cost SRAMs and in the rows between the grid's
+M5 straps, 5.4 um apart. A scratch analysis of the routed database with the
+grid rebuilt at several pitches (default activity, not the sign-off's)
+pointed at the rows' thin M1 and M2 rails between straps rather than at the
+M6 straps:
+
+.. list-table:: Worst static drop, scratch analysis at TT
+   :header-rows: 1
+
+   * - M5 pitch
+     - VDD
+     - VSS
+   * - 5.4 um (R1)
+     - 0.72%
+     - 0.78%
+   * - 2.7 um
+     - 0.44%
+     - 0.50%
+   * - 2.16 um
+     - 0.39%
+     - 0.49%
+   * - 1.8 um
+     - 0.34%
+     - 0.40%
+
+Extra M5 straps over the SRAMs alone, in a macro grid, cut the rails beside
+the SRAM halos off their vias and made the drop worse (5.5%). Commit
+8c54d99 takes the core grid's M5 pitch to 2.16 um. The mutants and gatesim
+failures were bench faults, fixed in commits 62131e5 and df5a2e2
+(runs/verification.rst).
+
+R2: whole runs of both levels
+-----------------------------
+
+Both levels were built from commit 8c54d99 (``make final-engine final-top
+THREADS=8``, 72 s for the engine and 2.5 minutes for the top), and the
+command ran from a clean clone of commit 34c1e69 (engine) and 8b7cd92 (top),
+which change no input of the layouts, with ``--record``. In that clone the
+specification's lock is not beside the checkout, so ``lock`` was not
+applicable there; CI compares it on every landing.
+
+Engine::
+
+    PASS  slack        36 of 36 items passed, 166 s
+    PASS  ir           2 of 2 items passed, 666 s
+    PASS  mutants      2 of 2 items passed, 785 s
+    PASS  gatesim      22 of 22 items passed, 652 s
+    PASS  drc          3 of 3 items passed, 660 s
+    PASS  rtl          7 of 7 items passed, 1138 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row psel_engine:record: remove the row
+    SIGNOFF FAIL psel_engine (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The only failure was the pending row for the record, which that run wrote;
+the row was then removed and runs/signoff.csv committed.
+
+.. list-table:: Engine, R2
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - setup, func, SS
+     - +32.3 ps (``u_intake.stage[1][172]`` to ``u_intake.top2[11]``)
+     - 0
+   * - hold, func, FF
+     - +10.4 ps (``u_cmdbuild.hold_data[2][29]`` to ``hold_data[0][24]/SI``)
+     - 0
+   * - clock latency, skew, port skew at SS
+     - 281 ps, 26 ps, 20 ps
+     - 300 ps share, 40 ps port skew
+   * - static IR drop
+     - 0.379% VDD, 0.383% VSS (2.68 mV at ``u_cmdcost.g_dist[3]``)
+     - 0.5%
+   * - power, workload at TT
+     - 74.4 mW, of which 54.1 mW in the SRAMs (an estimate)
+     -
+   * - utilization
+     - 60.6%
+     - 63%
+   * - router violations, DRC deck
+     - 0, 0 (49 of 242 windows)
+     - 0
+   * - coverage
+     - 100% of 534 lines, 99.65% of 287 branches
+     - 90%
+   * - mutants
+     - 29 of 30, 17 of 20 in control logic
+     - 85%, 70%
+
+The DRC deck ran on 49 of the die's 242 windows, and its 34,041 markers in
+twelve rules that stock blocks also break are not judged. The SRAMs have no
+layout and enter DRC and LVS as their LEF pins, and there is no device-level
+LVS deck for the kit. The paths that touch SRAMs are timed with their
+typical-only views, so those slacks are estimates. The four surviving
+mutants are in the command builder (``fire_write``, ``hold_bytes``,
+``fire_full``, ``idle``).
+
+Top::
+
+    PASS  slack        36 of 36 items passed, 516 s
+    PASS  ir           2 of 2 items passed, 1485 s
+    FAIL  gatesim      0 of 24 items passed, 1484 s
+            fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL: 5 errors, after: ERROR at edge 0 (workload): AXI handshake while aresetn is in effect: awready 0 wready 0 arready 0 bvalid 0 rvalid 1
+    OPEN  mutants      1 of 2 items passed, 2871 s
+            fail all: 80 % (at least 85), 24 of 30 caught
+    PASS  drc          3 of 3 items passed, 3682 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail psel_engine: .../so_r2_engine/report.json says FAIL
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL psel_top (not signed off): 25 passed; failed: gatesim, record; open: mutants, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone ran the benches of commit 8b7cd92. The gatesim failure was a
+bench fault at the first edge, fixed in commit e3b2eb7, after which
+``--only gatesim`` passed 24 of 24 on the same layout. The mutants were
+caught by the stronger cases of commit 54e3219 (28 of 30,
+runs/verification.rst). ``levels`` failed only because the engine's whole
+run failed on its record row, and ``record`` on its own pending row.
+
+.. list-table:: Top, R2
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - setup, func, SS
+     - +30.8 ps
+     - 0
+   * - hold, func, FF
+     - +6.4 ps
+     - 0
+   * - clock latency, skew at SS
+     - 464 ps (183 ps to the engine pins), 18 ps; port skew 11 ps (clk), 9 ps (aclk)
+     - 350 ps share; 40 ps and 80 ps port skew
+   * - static IR drop, fed over the M9 pins
+     - 1.477% VDD (at ``u_eng4``), 1.503% VSS (at ``u_eng3``)
+     - 2.5%
+   * - power, workload at TT
+     - 474.4 mW, each engine counted with its own run's 74.4 mW
+     -
+   * - router violations, DRC deck
+     - 0, 0 (364 of 1820 windows)
+     - 0
+   * - coverage
+     - 100% of 980 lines, 99.11% of 448 branches
+     - 90%
+   * - cells
+     - 35,156 synthesized (buffers and ties aside), 65,733 placed
+     - 90,000
+
+The top's registers are balanced against the engines' flops, so their 464
+ps of latency is the whole insertion: about 183 ps from the ``clk`` port to
+the engine pins and the engine's own 281 ps. The top's part is within its
+350 ps share, and flat timing holds the whole at 517 ps against 650 ps. The ``drc`` deck again ran on a
+sample of windows and left 637,513 markers in 15 rules that stock blocks
+also break unjudged. Each engine enters LVS traced to its pins only.
+
+Static IR drop over both levels, ``flow/scripts/ir_total.py`` on the two
+reports::
+
+    pass VDD: 0.379% (psel_engine) + 1.477% (psel_top) = 1.856% (at most 3.0%)
+    pass VSS: 0.383% (psel_engine) + 1.503% (psel_top) = 1.886% (at most 3.0%)
+
+Adding the two levels' worst drops is pessimistic, because the worst points
+of the two runs need not lie over each other.
