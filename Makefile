@@ -163,6 +163,7 @@ ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/final.def
 	$(MAKE) layout-figures equiv flat-timing
+	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
 	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/psel_engine_early
 	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/psel_top_early
 	$(SIGNOFF) run signoff/psel_engine.toml --only slack --out $(BUILD)/signoff/psel_engine_slack

@@ -52,6 +52,9 @@ def macro_models(description):
     """The project's own model of each macro where it has one, else the kit's."""
     models = []
     for name in design(description)["macros"]:
+        # a hardened level of the project comes from its own RTL or netlist
+        if os.path.exists(os.path.join(ROOT, "designs", f"{name}.json")):
+            continue
         own = os.path.join(ROOT, "rtl", "models", f"{name}.sv")
         kit = os.path.join(KIT_VERILOG, f"{name}.v")
         if os.path.exists(own):
@@ -72,6 +75,8 @@ def run(command, files, top, folder, plusargs=()):
     template = os.environ.get(command)
     if not template:
         raise SimulationError(f"{command} is not set; the make include of the tools defines it")
+    # the simulator runs in the folder, so every path it is given is absolute
+    folder = os.path.abspath(folder)
     os.makedirs(folder, exist_ok=True)
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as handle:

@@ -362,7 +362,7 @@ def main():
         return 1
 
     # lengths as stitched, inversion as traced in the netlist
-    expect = os.path.join(args.out, "chains.hex")
+    expect = os.path.abspath(os.path.join(args.out, "chains.hex"))
     with open(expect, "w") as handle:
         for length, (_, inverted) in zip(lengths, chains):
             handle.write(f"{length * 2 + int(inverted):08x}\n")
