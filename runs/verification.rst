@@ -125,3 +125,12 @@ minimum resets no control output of either level is unknown for 200 cycles,
 on RTL and synthesized netlists. Broken copies (a bypassed flop, an SE tied
 low, a cut netlist, swapped scan inputs, an SI tied low, no reset) each
 failed the check that covers them.
+
+On the routed netlists of R2 the same run first failed on its own driver
+(relative paths that the simulator, running in its own folder, did not
+find, and a search for a model of the engine at the top). After commit
+1e732e2 ``make scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final``
+passes: 8 engine chains of 970 to 971 flops, 57 top chains of 141 to 1,701
+flops (47,560 bits compared in 1,893 cycles), and 5 engine and 17 top
+control outputs known for 200 cycles after the minimum resets, on RTL and
+netlist. CI runs it from then on.
