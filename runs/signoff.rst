@@ -179,3 +179,28 @@ reports::
 
 Adding the two levels' worst drops is pessimistic, because the worst points
 of the two runs need not lie over each other.
+
+R3: whole runs on the committed record
+--------------------------------------
+
+With runs/signoff.csv committed and the record rows gone, both levels were
+run whole again from the checkout at commit 51ec14b, on the R2 layouts and
+with the specification's lock beside it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  gatesim      24 of 24 items passed, 1629 s
+    PASS  mutants      2 of 2 items passed, 3025 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail psel_engine: /var/cache/psel/lead/so_r2_engine/report.json says FAIL
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL psel_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top's ``levels`` check read the engine's report from the R2 run's own
+output folder, not from the passing R3 run. The top's configuration now
+names the engine's report where ``make signoff`` writes it
+(``build/signoff/psel_engine/report.json``). The top's two surviving
+mutants are the SRAM address and enable cases that change no output
+(runs/verification.rst).

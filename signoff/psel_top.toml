@@ -25,6 +25,7 @@ name = "psel_engine"
 lef = "build/psel_engine/views/psel_engine.lef"
 gds = "build/psel_engine/views/psel_engine.gds"
 lib = { slow = "build/psel_engine/views/psel_engine_SS.lib", typical = "build/psel_engine/views/psel_engine_TT.lib", fast = "build/psel_engine/views/psel_engine_FF.lib" }
+report = "build/signoff/psel_engine/report.json"
 
 # layout products of the flow
 [files]
