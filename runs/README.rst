@@ -130,3 +130,14 @@ over the core.
      -
      -
      - verification.rst
+   * - R3, R4
+     - 51ec14b, 9a12e14
+     - both, on R2's layouts
+     - whole sign-off
+     - +32.3 engine, +30.8 top
+     - 0
+     - +10.4 engine, +6.4 top
+     - none
+     - 0
+     - 60.6%
+     - signoff.rst (SIGNOFF PASS at both levels in R4)

@@ -204,3 +204,27 @@ names the engine's report where ``make signoff`` writes it
 (``build/signoff/psel_engine/report.json``). The top's two surviving
 mutants are the SRAM address and enable cases that change no output
 (runs/verification.rst).
+
+R4: both levels signed off
+--------------------------
+
+The engine was run whole again into ``build/signoff/psel_engine``, where
+the top's configuration now finds its report, and the top after it, both
+from the checkout at commit 9a12e14 on the R2 layouts::
+
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  mutants      2 of 2 items passed, 2323 s
+    PASS  drc          3 of 3 items passed, 3122 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Static IR drop over both levels from the two reports, with
+``flow/scripts/ir_total.py``::
+
+    pass VDD: 0.379% (psel_engine) + 1.477% (psel_top) = 1.856% (at most 3.0%)
+    pass VSS: 0.383% (psel_engine) + 1.503% (psel_top) = 1.886% (at most 3.0%)
+
+The figures of both levels equal those of R2, which were built from the
+same layouts.
