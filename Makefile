@@ -159,6 +159,7 @@ ci-checks:
 ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py $(ENGINE)/place.def
+	$(PYTHON) flow/scripts/check_floorplan.py $(ENGINE)/final.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top --selftest $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/final.def

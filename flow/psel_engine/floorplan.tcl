@@ -8,12 +8,11 @@ read_verilog $build_dir/synth.v
 link_design psel_engine
 
 # outline
-# Synthesis gives 5,951 um2 of cells (44,148 cells). Scan, placement repair, the clock tree and hold repair took the
-# cells to 1.30 times that in the first layouts, so 1.32 times it, with taps and 5,469 um2 of SRAMs, fills 63% of a
-# core of 3960 sites by 376 rows (213.84 x 101.52 um). The die is then 216.00 x 103.68 um, a multiple of the 8.64 um
-# grid on which the top places its engines, so that the top's channels come out equal.
+# The routed R2 engine holds 13,155 um2 of cells, taps and SRAMs (5,469 um2 of them SRAMs). At 63% that needs a core
+# of 20,880 um2, so the core is 3800 sites by 376 rows (205.20 x 101.52 um, 63.2% full). The die is then
+# 207.36 x 103.68 um, 2:1 and a multiple of the 8.64 um grid on which the top places its engines.
 set margin 1.08
-set core_width [expr {3960 * 0.054}]
+set core_width [expr {3800 * 0.054}]
 set core_height [expr {376 * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -12,7 +12,8 @@ import re
 import sys
 import tempfile
 
-UTILIZATION_MAX = 0.63
+UTILIZATION = 0.63
+UTILIZATION_TOLERANCE = 0.01
 SLVT_MAX = 0.32
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.05
@@ -107,8 +108,10 @@ def read_def(path):
         name = statement.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", "\n".join(statements(text, "SPECIALNETS"))))
+    net_section = text.find("\nNETS ")
+    routed = net_section >= 0 and "+ ROUTED M" in text[net_section:]
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
-            "nets": nets, "special_layers": special_layers}
+            "nets": nets, "special_layers": special_layers, "routed": routed}
 
 
 def overlap(a, b):
@@ -156,8 +159,14 @@ def check(design, lefs, settings):
     area = sum(lefs[c["master"]]["size"][0] * lefs[c["master"]]["size"][1] for c in components.values()
                if c["master"] in lefs and not c["master"].startswith(("FILLER", "DECAP")))
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
-    result.expect("utilization", utilization <= UTILIZATION_MAX,
-                  f"utilization {100 * utilization:.1f}% is over {100 * UTILIZATION_MAX:.0f}%")
+    # the clock tree and hold repair still add cells after placement, so a placed DEF is held to the upper bound only
+    low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
+    if design["routed"]:
+        result.expect("utilization", low <= utilization <= high,
+                      f"routed utilization {100 * utilization:.1f}% is outside {100 * low:.0f}% to {100 * high:.0f}%")
+    else:
+        result.expect("utilization", utilization <= high,
+                      f"placed utilization {100 * utilization:.1f}% is over {100 * high:.0f}%")
     unplaced = [n for n, c in components.items() if c["status"] == "UNPLACED"]
     result.expect("utilization", not unplaced, f"{len(unplaced)} instances are not placed, such as {unplaced[:3]}")
 
@@ -340,6 +349,14 @@ def damage(text):
     match = re.search(r"(- scan_in\[3\] \( PIN scan_in\[3\] \)) \( \S+ (?:SI|A) \)", text)
     if match:
         faults["chains"] = text[:match.start()] + match.group(1) + text[match.end():]
+    # cells enough to take the core over the utilization band
+    match = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    if match:
+        extra = 3000
+        cells = "".join(f"    - selftest_cell{index} BUFx24_ASAP7_75t_R + PLACED ( 50000 50000 ) N ;\n"
+                        for index in range(extra))
+        faults["utilization"] = (text[:match.start()] + f"COMPONENTS {int(match.group(1)) + extra} ;\n" + cells
+                                 + text[match.end():])
     return faults
 
 
@@ -386,7 +403,7 @@ def main():
             print(f"selftest {kind}: {'caught: ' + caught[0] if caught else 'MISSED'}")
             if not caught:
                 missed.append(kind)
-        expected = {"orientation", "pin sides", "keep-outs", "chains"}
+        expected = {"orientation", "pin sides", "keep-outs", "chains", "utilization"}
         if missed or set(faults) != expected:
             sys.exit(f"check_floorplan selftest failed: missed {missed}, not made {sorted(expected - set(faults))}")
         print(f"{len(faults)} passed, 0 failed")

@@ -108,7 +108,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF with the masters' sizes")
     parser.add_argument("--engine-master", default="psel_engine")
     parser.add_argument("--utilization", type=float, default=0.63, help="target utilization of the engine")
-    parser.add_argument("--tolerance", type=float, default=0.03, help="allowed distance from the target")
+    parser.add_argument("--tolerance", type=float, default=0.01, help="allowed distance from the target")
     parser.add_argument("--slvt", type=float, default=0.32, help="largest SLVT share")
     args = parser.parse_args()
 

@@ -29,19 +29,16 @@ def engine_size(lef_path, master):
     return float(size.group(1)), float(size.group(2))
 
 
-def outline(width, height, channel, edge, aspect, inset):
+def outline(width, height, channel, edge, spine, inset):
     # heights in whole rows, so the engines sit on row boundaries
     channel = snap(channel, ROW_HEIGHT)
     inset = snap(inset, ROW_HEIGHT)
     engine_rows = math.ceil(height / ROW_HEIGHT - 1e-9)
     die_height = round(3 * engine_rows * ROW_HEIGHT + 4 * channel, 3)
 
-    # the spine takes what the aspect ratio leaves between the columns
     edge = snap(edge, SITE_WIDTH)
     column = snap(width, SITE_WIDTH, up=True)
-    spine = snap(aspect * die_height - 2 * edge - 2 * column, SITE_WIDTH)
-    if spine <= 0:
-        raise SystemExit("the outline leaves no spine between the engine columns")
+    spine = snap(spine, SITE_WIDTH)
     core = [edge, inset, edge + 2 * column + spine, die_height - inset]
     die = [0.0, 0.0, round(core[2] + edge, 3), die_height]
 
@@ -76,7 +73,10 @@ def main():
     parser.add_argument("--master", default="psel_engine")
     parser.add_argument("--channel", type=float, default=8.64, help="channel height between engine rows and at the north and south edges, um")
     parser.add_argument("--edge", type=float, default=4.0, help="room between the engine columns and the west and east edges, um")
-    parser.add_argument("--aspect", type=float, default=1.5, help="width over height of the outline")
+    # The spine holds the top's logic and the links of all six engines. At 78.408 um (1452 sites) the routed R2 top
+    # filled 38% of it with cells, and its global route was hottest in the spine's middle, where the dispatcher and
+    # collector meet, so the spine keeps that width when the engines narrow.
+    parser.add_argument("--spine", type=float, default=78.408, help="width of the spine between the engine columns, um")
     parser.add_argument("--inset", type=float, default=0.54, help="distance of the rows from the north and south edges, um")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
@@ -85,7 +85,10 @@ def main():
     if args.channel > 12.0:
         raise SystemExit("channels are at most 12 um")
     width, height = engine_size(args.lef, args.master)
-    plan = outline(width, height, args.channel, args.edge, args.aspect, args.inset)
+    plan = outline(width, height, args.channel, args.edge, args.spine, args.inset)
+    die = plan["die"]
+    if not 1.4 <= die[2] / die[3] <= 1.6:
+        raise SystemExit(f"an outline of {die[2]:.3f} x {die[3]:.3f} um is not about 3:2")
     with open(args.json, "w") as stream:
         json.dump(plan, stream, indent=1)
 
