@@ -194,7 +194,7 @@ with the specification's lock beside it::
     PASS  gatesim      24 of 24 items passed, 1629 s
     PASS  mutants      2 of 2 items passed, 3025 s
     FAIL  levels       0 of 1 items passed, 0 s
-            fail psel_engine: /var/cache/psel/lead/so_r2_engine/report.json says FAIL
+            fail psel_engine: <output folder of the R2 engine run>/report.json says FAIL
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF FAIL psel_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
 
