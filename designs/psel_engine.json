@@ -30,6 +30,7 @@
       "+test=boundaries +seed=3",
       "+test=review",
       "+test=fullrun",
+      "+test=meta_blocks",
       "+test=tables",
       "+test=reset +seed=4",
       "+test=dense",

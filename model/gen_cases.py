@@ -4,6 +4,8 @@
 # engine/boundaries  streams of 1, 2, 3 and more positions, ring and pos reset at each stream start
 # engine/review      ring 10, 20, 30, 40 sequence, back-to-back copies, window and pos edges, ties
 # engine/fullrun     2,048-literal runs with a meta-block end, then copies on the kept ring
+# engine/meta_blocks three meta-blocks in a row, a stream of one position, then a meta-block
+#                    end right before its stream's last literal
 # engine/tables      a second table image, full 8-bit costs and junk in the bits the engine ignores
 # engine/dense       decisions on the edge of every comparison, the context map rewritten out of order
 # engine/dense_b     the same on another seed and image
@@ -1833,6 +1835,33 @@ def engine_cases():
     last_end = m.unpack_record(results[1].commands[-1])
     if len(results[1].commands) != 2 or last_end["insert"] != 20 or not last_end["stream_end"]:
         raise CaseError("engine/fullrun: the 2,048-literal stream must end with one stream end")
+
+    # meta_blocks
+    rng = random.Random(110)
+    c = Collector()
+
+    def meta_blocks(b):
+        for _ in range(3 * m.RUN_LIMIT):
+            b.literal(byte=b.rng.choice(b"etaoin shrdlu\n"), busy=0.5)
+        b.text(60, "prose")
+
+    def last_after_meta_block(b):
+        for _ in range(m.RUN_LIMIT + 1):
+            b.literal(busy=0.6)
+
+    c.add(build(workload_tables, m.StreamParams(1, 2, 3, 1, 20), rng, meta_blocks))
+    c.add(build(workload_tables, stream_params(rng), rng, lambda b: b.literal()))
+    c.add(build(workload_tables, m.StreamParams(3, 0, 6, 2, 15), rng, last_after_meta_block))
+    results = run_engine_case("meta_blocks", writes, c, {"meta_end": 4, "copies": 3},
+                              "meta-blocks in a row within the latency limit, a last literal behind a meta-block (R2)")
+    ends = [m.unpack_record(record) for record in results[0].commands[1:4]]
+    if any(e["kind"] != m.KIND_END or e["stream_end"] or (e["insert"], e["insert_extra"]) != (20, 958)
+           for e in ends):
+        raise CaseError("engine/meta_blocks: the first stream must open with three meta-blocks of 2,048 bytes")
+    fields = [(e["kind"], e["insert"], e["insert_extra"], e["stream_end"])
+              for e in map(m.unpack_record, results[2].commands[1:])]
+    if fields != [(m.KIND_END, 20, 958, 0), (m.KIND_END, 1, 0, 1)]:
+        raise CaseError("engine/meta_blocks: the last stream must end one literal after its meta-block")
 
     # tables
     rng = random.Random(106)
