@@ -68,7 +68,7 @@
       "+test=reset_axi +seed=7",
       "+test=reset_min +seed=8",
       "+test=review",
-      "+test=lit2copy",
+      "+test=lit2copy +seed=9",
       "+test=dense"
     ]
   },

@@ -168,15 +168,21 @@ recorded in runs/.
      - ``top:reset_core``, with the testbench's coder model cleared by the
        core reset
    * - S5
-     - Commands can run ahead of their literals by up to 293 records per
-       engine, and a coder with less storage deadlocks the link.
+     - Commands can run ahead of their literals by up to 305 literal records
+       per engine, and a coder with less storage than the specification
+       states deadlocks the link.
      - serious
-     - None in the design. The specification states the bound that the
-       coder's storage must meet. Open.
-     - not covered
+     - None in the design. The specification states the lead and the 595
+       records per engine that a coder which decodes a command only with
+       its literals must keep.
+     - ``top:lit2copy``, its storage sequence on all six engines against a
+       coder model of exactly that storage; the lead is checked in every
+       run of the top
    * - S6
      - A core reset during a load makes the next data word read as a header.
      - serious
      - ``tbl_first``; words are discarded until it; every engine is not
-       loaded after a core reset and takes no stream until loaded.
-     - ``top:tables``, ``top:reset_core``
+       loaded after a core reset and takes no stream until loaded. The
+       words that a reset right behind a load loses are specified.
+     - ``top:tables``, ``top:reset_core``, ``top:reset_min`` (core resets 0
+       to 4 edges after a load's last word)

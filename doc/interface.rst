@@ -740,9 +740,14 @@ written to consecutive addresses from there, to every engine in the mask.
    * - last word
      - the mask's engines become loaded, and load pending ends
 
-The broadcast takes four cycles to write a word into the engines. A core
-reset that starts within four cycles after a load's last word was taken can
-lose the load's last words, and such a load must be made again. A header
+A table word is written into the engines four edges after the edge that
+takes it. A core reset whose pin is first sampled low at edge *r* (see
+`Resets`_) stops the words taken at edges *r* - 1 and *r*: they are not
+written, and the entries and rows that they would complete keep their
+earlier contents. Every word taken before edge *r* - 1 is written. A load
+whose last word is taken at edge *k* therefore loses its last two words if
+the pin is first sampled low at edge *k*, its last word at edge *k* + 1, and
+no word from edge *k* + 2 on. A load that lost words must be made again. A header
 with ``tbl_last`` high is a load with no words, which marks the
 engines as loaded. A word with ``tbl_first`` high always starts a new load,
 even in the middle of another; the engines of the unfinished load stay not
@@ -770,10 +775,21 @@ with an empty link. The coder must return a credit within four cycles of freeing
 beats and credits in flight are cleared within the minimum reset length.
 
 The collector does not bound how far the command lane of an engine runs
-ahead of its literal lane. After a long insert run, commands of later
-positions can reach the coder up to 293 literal records before the run's
-last literal. A coder that cannot decode a command before its literals must
-keep at least that many records for each engine.
+ahead of its literal lane. The lead of an engine at the coder is the number
+of literal records that the commands received so far call for, less the
+literal records received so far. It reaches 305 records when a run of 2,047
+literals (293 records) fills the engine's insert buffer while the 12 records
+of an 80-byte run before it still wait in the engine, eight on the literal
+lane's credits and four in the three words that the engine has read ahead.
+
+A coder that decodes a command only once all its literal records are in
+must keep at least 595 records for each engine, besides the beats that its
+credits cover. They are the waiting command with its 293 literal records and
+the 301 commands that arrive meanwhile, because the collector sends the two
+lanes of a busy engine at the same rate, at most one record of each per
+beat. With less storage the link stops for good once a command waits for a
+literal record that the coder has no room to take. Both figures are the largest that the
+testbench's storage runs reached, not bounds proved for every input.
 
 Register file
 -------------

@@ -19,6 +19,9 @@
 # top/dense          decisions on the edge of every comparison on all six links, then every
 #                    outcome of the decision loop probed on every link, long runs among them
 # top/tables         six single-engine loads of different images
+# top/storage        on every link long literal runs, some after short runs, each followed by
+#                    copies of length 2 back to back
+# top/reload         a full load, then a context map load, for a core reset behind a load's last word
 
 import random
 import sys
@@ -1894,6 +1897,31 @@ def registers_for(params, bind=m.BIND_RESET):
     return writes
 
 
+def long_run_stream(b, short_runs, run, copies):
+    """Short runs each closed by a copy, one long run closed by a copy, then copies back to back."""
+    rng = b.rng
+    for length in short_runs:
+        for _ in range(length):
+            b.literal(busy=0.5)
+        ring, _, _, _, pos = b.context()
+        b.copy([ring[0], ring[1], ring[2], ring[3]] + list(range(1, min(pos, 40) + 1)), lengths=[2, 3],
+               free_byte=True, text=f"copy after a run of {length}",
+               check=lambda step, n=length: step.run == n)
+    for _ in range(run):
+        b.literal(busy=0.5)
+    ring, _, _, _, pos = b.context()
+    b.copy([ring[0], ring[1], ring[2], ring[3]] + [rng.randint(1, pos) for _ in range(8)],
+           lengths=range(2, 33), free_byte=True, text=f"copy after a run of {run}",
+           check=lambda step, n=run % m.RUN_LIMIT: step.run == n)
+    for t in range(copies):
+        ring, _, _, _, pos = b.context()
+        options = [ring[0], ring[1], ring[0] + 1, ring[0] - 1, ring[2], ring[3], ring[1] + 1]
+        options += [rng.randint(1, pos) for _ in range(4)]
+        b.copy(options, lengths=[2, 3], free_byte=True, text=f"copy {t} behind the run",
+               check=lambda step: step.run == 0)
+    b.literal()
+
+
 def top_cases():
     tables = plausible_tables(random.Random(1951))
     load_all = m.table_load(0x3F, tables.words())
@@ -2065,6 +2093,63 @@ def top_cases():
     run_top_case("tables", registers, table_words, links, {"copies": 25},
                  "a different image per engine, single-engine masks (R7, R13, R16)")
     check_tables_matter("tables", table_words, links, registers)
+
+    # storage: long literal runs, some after short runs, each followed by copies back to back
+    rng = random.Random(210)
+    params = [link_params(rng, link) for link in range(m.LINKS)]
+    plan = [((80,), 2047, 300), ((8,) * 8, 2000, 200), ((), 2048, 250), ((80,), 2047, 300)]
+    links = []
+    for link in range(m.LINKS):
+        c = Collector()
+        for short_runs, run, copies in plan:
+            c.add(build(tables, params[link], rng,
+                        lambda b: long_run_stream(b, short_runs, run, copies)))
+        links.append(c)
+    run_top_case("storage", registers_for(params), load_all, links,
+                 {"copies": 5000, "meta_end": 6, "back_to_back": 5000},
+                 "long runs ahead of copies back to back, the coder's storage (S5)")
+
+    # reload: a full load of one image, then a load of the context map alone from another. a core
+    # reset right behind the second load keeps one or both of its last two words from the first,
+    # so engines 0 and 1 end with the first map, engines 2 and 3 with the second map but the
+    # first's word 3, and 4 and 5 with the second map
+    rng = random.Random(211)
+    first = plausible_tables(random.Random(1952))
+    for row in first.litcost:
+        row[14], row[15] = 8, 200
+    first.cmap[32:] = [14] * 32
+    second = m.Tables(first.litcost, first.cmd, first.dist, first.cmap[:32] + [15] * 32, first.litest)
+    mixed = m.Tables(first.litcost, first.cmd, first.dist, first.cmap[:32] + [15] * 16 + [14] * 16, first.litest)
+    second_map = second.words()[m.CMAP_BASE:m.CMAP_BASE + 4]
+    table_words = (m.table_load(0x3F, first.words()) + m.table_load(0x30, second_map, start=m.CMAP_BASE)
+                   + m.table_load(0x0C, second_map[:3], start=m.CMAP_BASE))
+    params = [m.StreamParams(link, rng.randrange(4), rng.randrange(16), 2, 16) for link in range(m.LINKS)]
+    port = m.TablePort()
+    for frame in table_words:
+        port.feed(*frame)
+    engines = port.engine_tables()
+    images = (first, mixed, second)
+
+    # each link's streams must give other records on either of the other two images
+    def distinct(collector, own):
+        records = [m.parse_streams(lambda s, t=tables: t, collector.streams)[0::2] for tables in images]
+        return all(records[other] != records[own] for other in range(3) if other != own)
+
+    links = []
+    for link in range(m.LINKS):
+        for _ in range(20):
+            c = Collector()
+            for length in (220, 160):
+                c.add(build(engines[link], params[link], rng,
+                            lambda b: b.text(length, rng.choice(["prose", "html"]))))
+            if distinct(c, link // 2):
+                break
+        else:
+            raise CaseError(f"top/reload: no streams on link {link} that tell the three images apart")
+        links.append(c)
+    registers = registers_for(params)
+    run_top_case("reload", registers, table_words, links, {"copies": 40},
+                 "a core reset right behind a load's last word (S6)")
 
 
 def main():

@@ -30,7 +30,8 @@ The run reset the core within a cycle of a load's last table word, whose
 writes were still in the broadcast's pipeline, and then marked the engines
 loaded with a header-only load. The specification now states that such a
 load must be made again (*PSEL interface*, section Table port), and the run
-leaves eight cycles there. The zero-gap case is not tested.
+leaves eight cycles there. Resets right behind a load's last word are now
+tested on their own (see Core reset behind a table load).
 
 Mutants and the Yosys reading of the RTL
 ----------------------------------------
@@ -67,6 +68,11 @@ workload, review and boundaries, and the mutants check runs.
      - 23 of 30 caught (26 needed)
      - passed
      - 404 s
+   * - engine
+     - e34f857
+     - 30 of 30 caught (26 needed)
+     - 18 of 20 caught, passed (two survivors change no output)
+     - 299 s
 
 After the dense cases of commit 62131e5 the engine catches 29 of 30 over all
 modules and 17 of 20 in control logic, and passes; the top catches 24 of 30
@@ -88,11 +94,52 @@ gains probe streams on every link that put each slot one or two quarter
 bits either side of its decision for every short code and the first two
 insert rows, and is played a second time with 15% gaps and random south
 credits. The top then catches 28 of 30 over all modules and 20 of 20 in
-control logic. The two survivors cannot change an output: an inverted
-address bit at the rows SRAM's only address pin swaps rows for reads and
-writes alike, every row being written before it is read, and the literal
-cost SRAM's enable stuck at 1 only changes read data in cycles whose data is
-never used.
+control logic. The two survivors cannot change an output (see The top's
+two survivors).
+
+The top's two survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both survivors lie in engine 5 and change a pin of one SRAM. The argument
+below rests on a reading in full of ``psel_sram_64x256``,
+``psel_sram_256x128``, their macro models (``fakeram7_64x256`` of the
+project and the kit's ``fakeram_256x128``), ``psel_cmdcost``,
+``psel_litcost`` and ``psel_scorer``, of the table write decode and port
+registers in ``psel_engine``, and of the stage control (``advance``,
+``valid``, ``flush``, ``pop``) in ``psel_intake``.
+
+Survivor 17 inverts ``addr[4]`` at ``addr_in`` of the insert-and-copy rows
+SRAM (64 rows of 256 bits). That pin is the only address of the macro, so
+reads and writes alike go to row *a* XOR 16 instead of row *a*. The model
+holds an array indexed by ``addr_in`` and nothing else depends on the
+address, so every read returns what the last write to the same logical row
+left, as in the design. The enable, write enable and data pins are
+unchanged. The two can differ only in a row that was never written since
+power-up, whose contents are undefined in both. The engine reads rows 0 to
+20 only after its tables are loaded, and the specification leaves the
+output undefined for rows that no load wrote (cost tables are not cleared
+and a load writes whole rows).
+
+Survivor 18 holds ``ce_in`` of the literal cost SRAM at 1. The design drives
+it with ``cost_write | read``, where ``read`` is ``valid[1]`` when the
+context stage advances and ``valid[2] & ~advance[2]`` when it holds. The
+mutant only adds reads (never writes, ``we_in`` is unchanged), so the memory
+contents stay the same, and ``rd_out`` differs only after an edge at which
+the design had ``ce_in`` low. From the stage rules (``advance[2]`` is at
+least ``advance[1]``, and stage 2 takes ``valid[1] & advance[1]``) such an
+edge always leaves ``valid[2]`` low. The read data is taken only into
+``base3`` at an edge with ``advance[2]``, and it travels with its entry
+through stages 3 to 7 with the entry's valid bit low. An invalid entry
+reaches a decision in one way only, as the lazy estimate of the position
+ahead, and ``estimate5_valid`` and ``estimate_ok`` include ``valid`` of the
+stages concerned. The decision of an invalid entry updates no state:
+``fire`` is ``advance[7] & valid[7]``, the ring, run and covered count
+change only with ``fire``, and ``back1_push``, ``back1_slot`` and
+``back1_len2``, which are not gated, are used only together with
+``back1_copy`` or ``back2_copy``, which are. No record, credit or status
+output therefore changes. The kit model's X corruption of the whole array
+on an unknown address only applies in four-state simulation before the
+stage registers are first written; it is not a function of the design.
 
 Gate simulation
 ---------------
@@ -134,3 +181,167 @@ passes: 8 engine chains of 970 to 971 flops, 57 top chains of 141 to 1,701
 flops (47,560 bits compared in 1,893 cycles), and 5 engine and 17 top
 control outputs known for 200 cycles after the minimum resets, on RTL and
 netlist. CI runs it from then on.
+
+The engine's survivors
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's four survivors after 62131e5 lay in the command builder. Two
+act on the decision stall. With the full-word term of ``fire_write`` stuck
+at 1, every literal counts as an insert buffer write, and the decision
+stalls for one cycle after each run that leaves 255 or more words in the
+buffer. With ``fire_full`` stuck at 0, the stall does not see that the
+2,048th literal of a run closes it, and a last literal right after it then
+writes its word over the run's first word before that word is read.
+``engine:meta_blocks`` sends three streams without gaps and with credits
+returned at once: three meta-blocks followed by copies, a stream of one
+position, and a stream of 2,049 literals. Every command is held to the
+12-cycle limit. The first mutant sends the copies after the third
+meta-block 13 cycles after their positions (14 at worst), and the second
+sends a wrong literal record::
+
+    ERROR at edge 9196 (meta_blocks): literal record 888: got 07542c736830494f, expected 076c6e6837742c72
+
+The mutants check then catches 30 of 30 over all modules and 18 of 20 in
+control logic (299 s, commit e34f857).
+
+The two remaining survivors cannot change an output. The condition of line
+336 of ``psel_cmdbuild`` stuck at 1 for entry 2 of the held words loads a
+word arriving from the insert buffer into entry 2 as well as into its own
+entry, ``remain``. A word is read only while the held words and the word in
+flight number at most two, so no word arrives while three words are held.
+After such a cycle entry 2 holds a word only when ``remain`` is 2, and it is
+then the arriving word in both designs. Otherwise entry 2 is left empty, and
+it is loaded again before it is shifted down or read. The term
+``run_count == '0`` stuck at 1 in ``stat_idle`` matters only in a cycle where
+a closed run waits while the engine is otherwise empty, with every credit of
+both lanes back. A waiting run is read in the first cycle without a buffer
+write, so the cycle before held a record that closed a run or wrote a full
+word. A closed run always comes with its command, which takes a credit or a
+queue entry in that cycle, and a receiver returns a credit only for a record
+that it holds, so the credits cannot be full in the next cycle. A full word
+without a close comes from a literal that is not the last of its stream, and
+the decision passes such a position only while a later position is in the
+stages, so the engine is not empty. The second argument rests on the
+interface's rule that credits are returned only for records held; with free
+inputs, as the sign-off's proof works, the two are not equivalent. Both
+remain survivors because the sign-off's proof does not finish within its
+time limit. Applied by hand to a copy of the RTL, neither changes an output
+bit in any cycle of the twelve bench runs or of 25 runs on other seeds. No
+formal proof of either was tried.
+
+South link storage
+------------------
+
+The collector does not bound how far the command lane of an engine runs
+ahead of its literal lane (review finding S5), and the design stays as it
+is. The interface document stated that commands could arrive up to 293
+literal records before the last literal of a run, 293 being the records of
+one full run. The storage sequence of ``top:lit2copy`` (case
+``tests/cases/top/storage``) drives on all six engines at once long runs of
+2,047 and 2,048 literals, some after an 80-byte run or after short runs,
+each followed by 200 to 300 copies of length 2 back to back. It is played
+twice. The first time the coder returns one credit at a time and holds
+them as soon as a beat brings a command whose literal records are still to
+come, until every engine has stopped. The second time the credits are held
+until every engine has stopped and then returned for 40 to 600 cycles.
+
+The testbench's coder model holds exactly 595 records per engine. It
+unpacks each beat into per-engine storage in slot order, returns the beat's
+credit once every record has found room, and decodes a command only once
+all its literal records are held. Every run of the top checks the lead (the
+literal records that the received commands call for, less those received)
+against 305.
+
+The lead reached 305, not 293: the run of 2,047 literals filled the
+engine's insert buffer while the 12 records of the 80-byte run before it
+were still in the engine, eight on the literal lane's credits and four in
+the words read ahead. The coder needs 595 records when a command of such a
+run waits for its last literal record: the command, its 293 literal records
+and 301 commands that arrived meanwhile, one per beat beside the literals.
+The interface document now states both figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stated before
+     - measured (simulator and Verilator)
+     - stated now
+   * - lead, literal records
+     - 293
+     - 305 (engine 1; 303 and 304 on the others)
+     - 305
+   * - coder storage, records per engine
+     - 293 ("that many records")
+     - 595 on every engine
+     - 595
+
+Both checks were seen to fail on a bad input, in copies of the testbench
+outside the checkout::
+
+    CODER_RECORDS = 594:
+    ERROR at edge 27247 (lit2copy): coder deadlock: engine 0 holds 594 records (302 commands, 292 literal records), its oldest command waits for 1
+    LEAD_BOUND = 304:
+    ERROR at edge 37885 (lit2copy): engine 1: commands received call for 305 literal records not yet received, bound 304
+
+The lead of 305 depends on timing: the one-credit sequence reaches 303 on
+every engine for every seed tried, and the second sequence reaches 305 with
+seed 9, which the run therefore takes. No stimulus was found that goes
+beyond 305, but the figure is measured, not proved.
+
+Core reset behind a table load
+------------------------------
+
+The interface document said that a core reset within four cycles of a
+load's last word can lose the load's last words, and no run reset the core
+at zero gap. The broadcast registers a taken word at the port, then in the
+row register and at the engine's table port (``tb_valid``), and the engine
+registers it once more before the write. The top resets the broadcast one
+edge after the pin is first sampled low and the engines one edge later. A
+word taken at the edge where the pin is first sampled low is therefore
+cleared in the port register, a word taken one edge earlier at
+``tb_valid``, and every earlier word is written. The interface document
+now states this rule (section Table port).
+
+``top:reset_min`` (case ``tests/cases/top/reload``) loads a full image into
+every engine, then a load of the context map alone with other clusters for
+words 2 and 3, and samples the reset pin low 0, 1, 2, 3 and 4 edges after
+the edge that takes its last word. After each reset it checks that no
+engine reads as loaded, that no stream is granted within 60 cycles, and
+then, after a load of only a header, that the streams give the records of
+the full image's map (gap 0), of the new word 2 with the old word 3 (gap 1)
+and of the new map (gaps 2 to 4). The case is built so that each link's
+streams give other records on the two other maps.
+
+Each check was seen to fail once: with gap 1 taken as complete
+(``got a80000032003008a, expected 08000003200280aa`` on link 5), with the
+header load made before the wait (``gap 0: link 0 took 58 positions with no
+engine loaded``), and with the loaded bits expected set (``AXI read of 030:
+got 00000000, expected 003f0000``).
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulator before
+     - simulator after
+     - Verilator before
+     - Verilator after
+   * - ``lit2copy``
+     - 0.3 s
+     - 3.3 s (``+seed=9``)
+     - 0.07 s
+     - 1.35 s
+   * - ``reset_min``
+     - 0.2 s
+     - 0.4 s
+     - 0.07 s
+     - 0.22 s
+
+Verilator's simulation time over all twelve runs, as the sign-off reports
+it, went from 2.75 s to 3.67 s. ``signoff run signoff/psel_top.toml --only bench`` passes 16 of 16 items
+before and after, and all twelve runs pass in the simulator. The mutants
+check was not run again.
