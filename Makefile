@@ -248,3 +248,18 @@ xprop: $(ENGINE)/synth.v $(TOP)/synth.v
 	$(PYTHON) tests/xprop/xprop_sim.py psel_top --design $(TOP_DESIGN) --netlist $(TOP)/synth.v $(ENGINE)/synth.v \
 		--out $(XPROP_DIR)/psel_top_synth || status=1; \
 	exit $$status
+
+# views, netlists, extraction and constraints of both routed levels for chip integration, with their manifest
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: final-engine final-top
+	$(PYTHON) flow/scripts/handoff.py --command '$(call pnr_run,$(HANDOFF),)' \
+		--engine $(ENGINE) --top $(TOP) --out $(HANDOFF)
+
+# placement of each level, cells colored by unit and no wires
+PLACEMENT_STAGE ?= final
+.PHONY: placement-pictures
+placement-pictures: $(ENGINE)/$(PLACEMENT_STAGE).odb $(TOP)/$(PLACEMENT_STAGE).odb $(ENGINE)/views/psel_engine.lef
+	$(PYTHON) flow/scripts/placement_picture.py $(ENGINE)/$(PLACEMENT_STAGE).def $(ENGINE)/placement.png
+	$(PYTHON) flow/scripts/placement_picture.py $(TOP)/$(PLACEMENT_STAGE).def $(TOP)/placement.png \
+		--lef $(ENGINE)/views/psel_engine.lef
