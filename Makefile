@@ -153,8 +153,8 @@ ci: ci-checks ci-flow
 
 ci-checks:
 	$(PYTHON) -m pytest -q model
-	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
