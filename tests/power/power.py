@@ -17,13 +17,15 @@ sys.path.insert(0, os.path.join(ROOT, "flow", "scripts"))
 import simulate  # noqa: E402
 
 LIMIT_PCT = 15.0
-MIN_WINDOW_CYCLES = 50
+MIN_IDLE_CYCLES = 1000
+IDLE_WINDOWS = 2
+BENCH_TEST = "power"
 ENGINE_MASTER = "psel_engine"
 STDCELL_GROUPS = ("Sequential", "Combinational", "Clock")
 REPORT_GROUPS = STDCELL_GROUPS + ("Macro", "Pad", "Total")
 PARTS = ("internal", "switching", "leakage", "total")
 WINDOW = re.compile(r"^POWER WINDOW (idle|full) (\d+) (\d+\.\d+) (\d+\.\d+) (\d+) cycles"
-                    r"(?: taking (\d+) enabled (\d+))?\s*$")
+                    r"(?: taking (\d+) enabled (\d+)| writes (\d+) reads (\d+) credits (\d+))\s*$")
 TIMESCALE = re.compile(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end")
 UNIT_PS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
 INSTANCE_ROW = re.compile(r"^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)\s*$")
@@ -71,8 +73,8 @@ def run_logged(command, environment, log):
                               stderr=subprocess.STDOUT).returncode
 
 
-def simulate_workload(engine_netlist, top_netlist, folder, vcd):
-    """The top testbench's workload run on both routed netlists, dumping activity in its windows."""
+def simulate_bench(engine_netlist, top_netlist, folder, vcd):
+    """The top testbench's power run on both routed netlists, dumping activity in its windows."""
     template = os.environ.get("SIM_FOUR_STATE")
     if not template:
         raise PowerError("SIM_FOUR_STATE is not set; the make include of the tools defines it")
@@ -88,24 +90,29 @@ def simulate_workload(engine_netlist, top_netlist, folder, vcd):
     if os.path.exists(vcd):
         os.remove(vcd)
     environment = dict(os.environ, SIM_FILES=file_list, SIM_TOP="psel_top_tb", SIM_DIR=os.path.join(folder, "obj"),
-                       SIM_ARGS=f"+test=workload +power_vcd={vcd}")
+                       SIM_ARGS=f"+test={BENCH_TEST} +power_vcd={vcd}")
     log = os.path.join(folder, "sim.log")
     code = run_logged(template, environment, log)
     with open(log, errors="replace") as handle:
         lines = handle.read().splitlines()
     passed = any(line.startswith("BENCH PASS") for line in lines)
     if code != 0 or not passed:
-        raise PowerError(f"workload run on the netlists did not pass (exit code {code}); log in {log}")
+        raise PowerError(f"{BENCH_TEST} run on the netlists did not pass (exit code {code}); log in {log}")
     windows = []
     for line in lines:
         if line.startswith("POWER WINDOW") and "cut by the end" in line:
             raise PowerError(line.strip())
         match = WINDOW.match(line)
         if match:
-            kind, index, start, stop, cycles, taking, enabled = match.groups()
-            windows.append({"kind": kind, "name": f"{kind}{index}", "from_ns": float(start), "to_ns": float(stop),
-                            "cycles": int(cycles), "taking": int(taking) if taking else None,
-                            "enabled": int(enabled) if enabled else None})
+            kind, index, start, stop, cycles, *counts = match.groups()
+            window = {"kind": kind, "name": f"{kind}{index}", "from_ns": float(start), "to_ns": float(stop),
+                      "cycles": int(cycles)}
+            keys = ("taking", "enabled") if kind == "full" else ("writes", "reads", "credits")
+            values = counts[:2] if kind == "full" else counts[2:]
+            if None in values:
+                raise PowerError(f"window line without its counts in {log}: {line.strip()}")
+            window.update({key: int(value) for key, value in zip(keys, values)})
+            windows.append(window)
         elif line.startswith("POWER WINDOW"):
             raise PowerError(f"unreadable window line in {log}: {line.strip()}")
     summary = next((line for line in lines if line.startswith("SUMMARY")), "")
@@ -115,7 +122,7 @@ def simulate_workload(engine_netlist, top_netlist, folder, vcd):
 
 
 def chosen_windows(windows):
-    """Idle windows long enough to measure, and the one full-load window, which must be at full rate throughout."""
+    """The long idle windows, each with control traffic, and the one full-load window, at full rate throughout."""
     full = [window for window in windows if window["kind"] == "full"]
     if len(full) != 1:
         raise PowerError(f"{len(full)} full-load windows found, 1 expected")
@@ -123,9 +130,15 @@ def chosen_windows(windows):
     if full["taking"] != full["cycles"] or full["enabled"] != full["cycles"]:
         raise PowerError(f"full-load window: every link took a position in {full['taking']} and every engine "
                          f"clock ran in {full['enabled']} of its {full['cycles']} cycles")
-    idle = [window for window in windows if window["kind"] == "idle" and window["cycles"] >= MIN_WINDOW_CYCLES]
-    if not idle:
-        raise PowerError(f"no idle window of {MIN_WINDOW_CYCLES} cycles or more")
+    idle = [window for window in windows if window["kind"] == "idle" and window["cycles"] >= MIN_IDLE_CYCLES]
+    if len(idle) < IDLE_WINDOWS:
+        lengths = ", ".join(f"{window['name']} {window['cycles']}" for window in windows if window["kind"] == "idle")
+        raise PowerError(f"{len(idle)} idle windows of {MIN_IDLE_CYCLES} cycles or more, {IDLE_WINDOWS} needed "
+                         f"(idle cycles: {lengths or 'none'})")
+    for window in idle:
+        if min(window["writes"], window["reads"], window["credits"]) == 0:
+            raise PowerError(f"idle window {window['name']}: {window['writes']} AXI writes, {window['reads']} reads "
+                             f"and {window['credits']} south credits; each must be above 0")
     return idle, full
 
 
@@ -320,10 +333,13 @@ def run(args, out, sim_folder, vcd, windows_file):
             os.remove(os.path.join(out, name))
 
     # activity of the routed netlists
-    windows, summary = simulate_workload(os.path.join(levels["engine"], "final.v"),
-                                         os.path.join(levels["top"], "final.v"), sim_folder, vcd)
-    print(f"power: workload run on the routed netlists passed; {summary.removeprefix('SUMMARY ')}")
+    windows, summary = simulate_bench(os.path.join(levels["engine"], "final.v"),
+                                      os.path.join(levels["top"], "final.v"), sim_folder, vcd)
+    print(f"power: {BENCH_TEST} run on the routed netlists passed; {summary.removeprefix('SUMMARY ')}")
     idle, full = chosen_windows(windows)
+    for window in windows:
+        if window["kind"] == "idle" and window not in idle:
+            print(f"power: idle window {window['name']} of {window['cycles']} cycles left out")
     with open(windows_file, "w") as handle:
         json.dump({"windows": windows}, handle, indent=2)
 
@@ -403,11 +419,13 @@ def main():
     with open(os.path.join(out, "figures.json"), "w") as handle:
         json.dump(result, handle, indent=2)
 
-    print(f"{'window':8} {'from ns':>9} {'to ns':>9} {'cycles':>6} {'internal':>9} {'switching':>9} {'leakage':>8} "
-          f"{'cells':>8} {'top':>8} {'engines':>8} {'SRAMs':>8}  (mW)")
+    print(f"{'window':8} {'from ns':>9} {'to ns':>9} {'cycles':>6} {'writes':>6} {'reads':>6} {'credits':>7} "
+          f"{'internal':>9} {'switching':>9} {'leakage':>8} {'cells':>8} {'top':>8} {'engines':>8} {'SRAMs':>8}  (mW)")
     for window in result["windows"]:
         cells = window["stdcell_mw"]
-        print(f"{window['name']:8} {window['from_ns']:9.1f} {window['to_ns']:9.1f} {window['cycles']:6d} "
+        traffic = " ".join(f"{window[key]:{width}d}" if key in window else f"{'-':>{width}}"
+                           for key, width in (("writes", 6), ("reads", 6), ("credits", 7)))
+        print(f"{window['name']:8} {window['from_ns']:9.1f} {window['to_ns']:9.1f} {window['cycles']:6d} {traffic} "
               f"{cells['internal']:9.3f} {cells['switching']:9.3f} {cells['leakage']:8.3f} {cells['total']:8.3f} "
               f"{window['top_mw']:8.3f} {window['engines_mw']:8.3f} {window['sram_mw']:8.3f}")
     ratio = result["idle_full_pct"]

@@ -18,6 +18,9 @@ module power_window;
   int idle_index = 0;
   bit idle_open = 1'b0;
   real idle_begin;
+  int idle_writes;
+  int idle_reads;
+  int idle_credits;
 
   int full_run = 0;
   bit full_open = 1'b0;
@@ -43,6 +46,19 @@ module power_window;
              $rtoi((to - from) / psel_top_tb.period_ns + 0.5), detail);
   endfunction
 
+  function automatic string idle_traffic();
+    return $sformatf(" writes %0d reads %0d credits %0d", idle_writes, idle_reads, idle_credits);
+  endfunction
+
+  // control traffic in an idle window: AXI transfers accepted, south credits returned
+  always @(posedge psel_top_tb.aclk) begin
+    if (idle_open) begin
+      if (psel_top_tb.s_axil_awvalid && psel_top_tb.s_axil_awready === 1'b1 && psel_top_tb.s_axil_wvalid &&
+          psel_top_tb.s_axil_wready === 1'b1) idle_writes++;
+      if (psel_top_tb.s_axil_arvalid && psel_top_tb.s_axil_arready === 1'b1) idle_reads++;
+    end
+  end
+
   // sampled mid-cycle, after the testbench and the design have settled from the edge
   always @(negedge psel_top_tb.clk) begin
     logic [ENGINES-1:0] enables;
@@ -59,14 +75,18 @@ module power_window;
 
     // all engine clocks gated
     if (quiet) begin
+      if (idle_open && psel_top_tb.cmd_credit === 1'b1) idle_credits++;
       idle_run++;
       if (idle_run == IDLE_SETTLE) begin
         idle_open = 1'b1;
         idle_begin = $realtime;
+        idle_writes = 0;
+        idle_reads = 0;
+        idle_credits = 0;
       end
     end else begin
       if (idle_open) begin
-        report("idle", idle_index, idle_begin, $realtime, "");
+        report("idle", idle_index, idle_begin, $realtime, idle_traffic());
         idle_index++;
         idle_open = 1'b0;
         dump_tail = 2;
@@ -112,7 +132,7 @@ module power_window;
 
   // the last idle window ends with the run
   final begin
-    if (idle_open) report("idle", idle_index, idle_begin, $realtime, "");
+    if (idle_open) report("idle", idle_index, idle_begin, $realtime, idle_traffic());
     if (full_open) $display("POWER WINDOW full cut by the end of the run after %0d cycles", FULL_CYCLES - full_left);
   end
 endmodule
