@@ -13,6 +13,9 @@ synth_summary = grep -h "FLOW-040" $(1)
 PNR_FLAGS := -no_init -exit
 pnr_run = $(3) BUILD_DIR=$(1) THREADS=$(THREADS) $(PNR) -threads $(THREADS) $(PNR_FLAGS) $(2)
 
+# timer settings of the flat timing sessions
+PNR_TIMER_SETTINGS := tools/timer.tcl
+
 # what each tool reports as its version, for the stamps
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1) $(shell $(PNR) -version 2>&1 | head -1)
 
