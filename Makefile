@@ -185,11 +185,12 @@ equiv: $(ENGINE)/final.v $(TOP)/final.v $(ENGINE)/views/psel_engine_SS.lib
 	exit $$status
 
 # flat timing of both routed levels, one session a corner and mode
+# The foreach gives each session one thread, so that THREADS sessions run side by side within the thread count.
 FLAT := $(BUILD)/flat
 .PHONY: flat-timing
 flat-timing: final-engine final-top
-	$(PYTHON) flow/scripts/flat_timing.py --command '$(call pnr_run,$(FLAT),)' \
-		--engine $(ENGINE) --top $(TOP) --out $(FLAT)
+	$(PYTHON) flow/scripts/flat_timing.py --command '$(foreach THREADS,1,$(call pnr_run,$(FLAT),))' --jobs $(THREADS) \
+		$(if $(PNR_TIMER_SETTINGS),--settings $(PNR_TIMER_SETTINGS)) --engine $(ENGINE) --top $(TOP) --out $(FLAT)
 
 # standard-cell power of the flat routed design, all engines idle against full load
 POWER_DIR := $(BUILD)/power

@@ -2,10 +2,9 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set check [dict get {SS max FF min} $corner]
 set report_dir [file join $build_dir ${corner}_$mode]
 file mkdir $report_dir
-set rows [list [list corner $corner] [list mode $mode] [list check [dict get {max setup min hold} $check]]]
+set rows [list [list corner $corner] [list mode $mode]]
 
 # one corner a session, because a view of several mixes them
 read_lef $tech_lef
@@ -17,6 +16,12 @@ foreach file [concat $cell_libs($corner) $sram_libs] { read_liberty -corner $cor
 read_verilog [file join $::env(ENGINE_DIR) final.v]
 read_verilog [file join $::env(TOP_DIR) final.v]
 link_design -hier psel_top
+
+# The timer's own settings come from the tool layer. Its model of gate inputs switching together depends on the
+# instance names, so it must be off for the six copies of the engine to time alike.
+if {[info exists ::env(FLAT_SETTINGS)] && $::env(FLAT_SETTINGS) ne ""} {
+    source $::env(FLAT_SETTINGS)
+}
 
 # The link gives every engine but the first a module name of its own (psel_engine_u_eng1 and so on),
 # so the engines are found by that prefix.
@@ -53,56 +58,149 @@ set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
-# worst paths
-proc report_path {name args} {
-    set ends [find_timing_paths -path_delay $::check -group_path_count 1 -sort_by_slack {*}$args]
-    with_output_to_variable text [list report_checks -path_delay $::check -group_path_count 1 \
+# worst path of a group, for setup or hold
+proc report_group {check name args} {
+    set side [dict get {setup max hold min} $check]
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+    with_output_to_variable text [list report_checks -path_delay $side -group_path_count 1 \
         -format full_clock_expanded -digits 2 {*}$args]
-    puts $::paths "== $name\n$text"
+    puts $::paths "== $check $name\n$text"
     if {![llength $ends]} {
-        lappend ::rows [list path $name none]
+        lappend ::rows [list path $check $name none]
         return
     }
     set end [lindex $ends 0]
-    lappend ::rows [list path $name [format %.2f [get_property $end slack]] \
+    lappend ::rows [list path $check $name [format %.2f [get_property $end slack]] \
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 
-set paths [open [file join $report_dir paths.rpt] w]
-report_path worst
-
-# register to register across each engine boundary, with the clock gates' enables among the registers
-set launch [all_registers -clock_pins]
-set gates [get_cells -hierarchical -filter "is_clock_gate == 1" *]
-set capture [concat [all_registers -data_pins] [get_pins -of_objects $gates -filter "direction == input"]]
-foreach engine $engines {
-    report_path ${engine}_in -from $launch -through [get_pins $engine/* -filter "direction == input"] -to $capture
-    report_path ${engine}_out -from $launch -through [get_pins $engine/* -filter "direction == output"] -to $capture
+proc owner {object} {
+    set first [lindex [split [get_full_name $object] /] 0]
+    expr {$first in $::engines ? $first : "top"}
 }
 
-# between the clocks
-report_path clk_to_aclk -from [all_registers -clock clk -clock_pins] -to [get_clocks aclk]
-report_path aclk_to_clk -from [all_registers -clock aclk -clock_pins] -to [get_clocks clk]
+# registers of each level, with the clock gates' enables among the capturing pins
+foreach level [concat $engines top] {
+    set launch($level) {}
+    set capture($level) {}
+}
+foreach pin [all_registers -clock_pins] { lappend launch([owner $pin]) $pin }
+set gates [get_cells -hierarchical -filter "is_clock_gate == 1" *]
+foreach pin [concat [all_registers -data_pins] [get_pins -of_objects $gates -filter "direction == input"]] {
+    lappend capture([owner $pin]) $pin
+}
+lappend launch(top) {*}[all_inputs -no_clocks]
+lappend capture(top) {*}[all_outputs]
+
+set paths [open [file join $report_dir paths.rpt] w]
+foreach check {setup hold} {
+    report_group $check worst
+
+    # every path across each engine's edge, then those inside it
+    foreach engine $engines {
+        report_group $check ${engine}_in -through [get_pins $engine/* -filter "direction == input"]
+        report_group $check ${engine}_out -through [get_pins $engine/* -filter "direction == output"]
+        report_group $check ${engine}_inside -from $launch($engine) -to $capture($engine)
+    }
+    report_group $check top -from $launch(top) -to $capture(top)
+
+    # between the clocks
+    report_group $check clk_to_aclk -from [get_clocks clk] -to [get_clocks aclk]
+    report_group $check aclk_to_clk -from [get_clocks aclk] -to [get_clocks clk]
+}
 close $paths
+
+# loads of a net, followed into the engines through their pins
+proc loads {net} {
+    set found {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_full_name $pin] eq [get_full_name $net]} continue
+        if {[get_property [get_cells -of_objects $pin] is_hierarchical]} {
+            set inside [get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+            if {[llength $inside]} { lappend found {*}[loads $inside] }
+        } else {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# Skew with pessimism removal is taken pair by pair at the pin where the two flops' trees part, walking the tree from
+# the clock port through buffers, inverters and clock gates. Each driver keeps the latest late and earliest early
+# arrival below it, with their flops. A flop that the walk misses shows in the count of flops reached.
+proc walk {driver flops parity} {
+    set edge [expr {$parity ? "fall" : "rise"}]
+    set removed [expr {[get_property $driver arrival_max_$edge] - [get_property $driver arrival_min_$edge]}]
+    set branches {}
+    foreach load [loads [get_nets -of_objects $driver]] {
+        set name [get_full_name $load]
+        if {[dict exists $flops $name]} {
+            incr ::reached
+            lappend branches [list {*}[dict get $flops $name] $name $name]
+            continue
+        }
+        set cell [get_cells -of_objects $load]
+        set master [get_lib_cells -of_objects $cell]
+        set turn [get_property $master is_inverter]
+        if {!$turn && ![get_property $master is_buffer] && ![get_property $cell is_clock_gate]} continue
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set below [walk $outputs $flops [expr {$parity ^ $turn}]]
+        if {[llength $below]} { lappend branches $below }
+    }
+    if {![llength $branches]} { return {} }
+    set by_late [lsort -real -decreasing -index 0 $branches]
+    set by_early [lsort -real -index 1 $branches]
+    set late [lindex $by_late 0]
+    set early [lindex $by_early 0]
+    if {[llength $branches] > 1} {
+        if {$late ne $early} {
+            set pair [list $late $early]
+        } elseif {[lindex $by_late 1 0] - [lindex $early 1] > [lindex $late 0] - [lindex $by_early 1 1]} {
+            set pair [list [lindex $by_late 1] $early]
+        } else {
+            set pair [list $late [lindex $by_early 1]]
+        }
+        lassign $pair one other
+        set skew [expr {[lindex $one 0] - [lindex $other 1] - $removed}]
+        if {$skew > [lindex $::parted 0]} {
+            set ::parted [list $skew [lindex $one 2] [lindex $other 3] [get_full_name $driver] $removed]
+        }
+    }
+    list [lindex $late 0] [lindex $early 1] [lindex $late 2] [lindex $early 3]
+}
 
 # insertion delay at the flops of both levels, early and late edges with their derates
 set channel [open [file join $report_dir clocks.rpt] w]
 foreach clock {clk aclk} {
     set early {}
     set late {}
+    set flops [dict create]
     foreach pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
-        lappend early [list [get_property $pin arrival_min_rise] [get_full_name $pin]]
-        lappend late [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+        set name [get_full_name $pin]
+        set min [get_property $pin arrival_min_rise]
+        set max [get_property $pin arrival_max_rise]
+        lappend early [list $min $name]
+        lappend late [list $max $name]
+        dict set flops $name [list $max $min]
     }
     lassign [lindex [lsort -real -index 0 $early] 0] first first_pin
     lassign [lindex [lsort -real -index 0 $late] end] last last_pin
     set skew [expr {$last - $first}]
-    lappend rows [list clock $clock [llength $early] [format %.2f $first] [format %.2f $last] [format %.2f $skew]]
+    set ::parted {0 - - - 0}
+    set ::reached 0
+    walk [get_ports $clock] $flops 0
+    lassign $::parted parted_skew parted_late parted_early parted_at parted_removed
+    lappend rows [list clock $clock [llength $early] [format %.2f $first] [format %.2f $last] [format %.2f $skew] \
+        [format %.2f $parted_skew] $::reached]
     puts $channel "== $clock"
     puts $channel "flops [llength $early]"
     puts $channel [format "earliest %.2f %s" $first $first_pin]
     puts $channel [format "latest %.2f %s" $last $last_pin]
-    puts $channel [format "skew %.2f\n" $skew]
+    puts $channel [format "skew %.2f" $skew]
+    puts $channel [format "skew with pessimism removal %.2f" $parted_skew]
+    puts $channel "  late $parted_late"
+    puts $channel "  early $parted_early"
+    puts $channel [format "  parting at %s, %.2f ps removed\n" $parted_at $parted_removed]
     with_output_to_variable text [list report_clock_latency -clocks $clock -digits 2]
     puts $channel $text
     with_output_to_variable text [list report_clock_skew -clocks $clock -digits 2]
