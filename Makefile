@@ -264,3 +264,10 @@ placement-pictures: $(ENGINE)/$(PLACEMENT_STAGE).odb $(TOP)/$(PLACEMENT_STAGE).o
 	$(PYTHON) flow/scripts/placement_picture.py $(ENGINE)/$(PLACEMENT_STAGE).def $(ENGINE)/placement.png
 	$(PYTHON) flow/scripts/placement_picture.py $(TOP)/$(PLACEMENT_STAGE).def $(TOP)/placement.png \
 		--lef $(ENGINE)/views/psel_engine.lef
+
+# the top's part of every engine port path in the flat routed design, and the engine port budgets from it
+BUDGETS := $(BUILD)/budgets
+.PHONY: budgets
+budgets: final-engine final-top
+	$(PYTHON) flow/scripts/port_budgets.py --command '$(foreach THREADS,1,$(call pnr_run,$(BUDGETS),))' --jobs $(THREADS) \
+		$(if $(PNR_TIMER_SETTINGS),--settings $(PNR_TIMER_SETTINGS)) --engine $(ENGINE) --top $(TOP) --out $(BUDGETS)
