@@ -17,11 +17,25 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets
-# scan_en is left free, so its 3 ns reaches every SE and TE pin, and the other ports keep the same share of the period
+# The scan ports take their budgets from the top's part of the shift paths at the worst of the six placed engines in
+# flat timing, as in the functional mode, with 1 ns, a tenth of the shift period, over it for setup. The functional
+# ports keep 3 ns.
 set outside_shift 3000
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max $outside_shift [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $outside_shift [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set functional_inputs [get_ports -filter "direction == input" {cin_* tb_* cout_cmd_credit cout_lit_credit clk_en rst_n}]
+set functional_outputs [get_ports {cin_credit cout_cmd_valid cout_cmd_data[*] cout_lit_valid cout_lit_data[*] stat_*}]
+set_input_delay {*}$outside -max $outside_shift $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max $outside_shift $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
+
+# scan chains
+set_input_delay {*}$outside -max 4515 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4550 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable reaches every SE and TE pin, so its budget is the top's part of its tree at the worst instance.
+set_input_delay {*}$outside -max 5085 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -232,12 +232,11 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine is 216.00 x 103.68 um (2.08:1). Its outline is sized so that
-the routed engine sits near 63% utilization of cells, taps and macros over
-the core. The first layouts grew the synthesized cell area by 1.20 at
-placement and 1.30 after the clock tree and hold repair, so the core holds
-1.32 times the synthesized 5,951 um2 of cells with 5,469 um2 of SRAMs at
-63%, on 3960 sites by 376 rows. The die height is a multiple of 8.64 um, the
+The engine is 207.36 x 103.68 um (2:1, 21,499 um2), on 3800 sites by 376
+rows. Its outline is sized so that the routed engine sits at 63%
+utilization of cells, taps and macros over the core. The routed engine of
+run R2 held 13,155 um2 of cells, taps and SRAMs (5,469 um2 of them SRAMs),
+which fill 63.2% of this core. The die height is a multiple of 8.64 um, the
 grid on which the rows and the M4 and M6 tracks meet, so that the top can
 place every engine with its pins on its own tracks. Signals and power use M1 to M6, with the supply pins on M6. The
 signal pins lie on the west edge (in R0, the spine side) on M4 and M6.
@@ -273,10 +272,13 @@ SRAM's pins for hold buffers.
 Top
 ~~~
 
-The top is 518.40 x 345.60 um (3:2). The engines stand in two columns of
-three, each with its lower edge on a multiple of 8.64 um, so that its pins
-meet the top's M4 and M6 tracks. The spine, 78.4 um wide, is what the
-outline leaves between the columns. It holds the dispatcher at its north end, the broadcast and
+The top is 501.12 x 345.60 um (1.45:1, 173,187 um2). The engines stand in
+two columns of three, each with its lower edge on a multiple of 8.64 um, so
+that its pins meet the top's M4 and M6 tracks. The spine between the
+columns is 78.408 um wide. That is the width in which the top's logic and
+the links of all six engines were routed at run R2, where the cells filled
+38% of the spine and the global route was hottest in its middle, so the
+spine kept it when the engines were narrowed to their 63% outline. It holds the dispatcher at its north end, the broadcast and
 register file in the middle and the collector at its south end. Channels
 between engine rows and at the north and south edges are 8.64 um, against
 a limit of 12 um.
@@ -321,8 +323,8 @@ the ``clk`` registers beside the register file.
      - top
    * - clock insertion delay, over both levels and clocks
      - 650 ps
-     - 300 ps
-     - 350 ps
+     - 400 ps
+     - 250 ps
    * - clock skew, over both levels
      - 120 ps
      -
@@ -343,6 +345,182 @@ the 256x128 as 5 mW. With all engines idle, only the top's trunk up to the
 engine roots, the register file, the north ready logic and the south credit
 counter keep switching, and standard-cell power is then at most 15% of full
 load.
+
+Port budgets
+------------
+
+Every engine port is registered in the spine beside it, so each engine
+interface has one budget, which must hold for all six placed instances. The
+budgets come from the flat timing of both routed levels (``make budgets``),
+with the engine's netlist and parasitics on every instance. For each
+interface and instance the top's part of the path is measured against the
+mean clock arrival at that engine's own registers, which is the reference of
+the engine's port constraints. For an input it is the latest arrival at the
+first cell inside the engine. For an output it is the period less the time
+from the engine's output buffer to the setup of the capturing spine
+register. The setup budget is the top's part at the worst instance at SS
+plus a margin of 10% of the period. The engine part is the period less the
+budget and the 24 ps setup uncertainty. The minimum delay is 20 ps below the
+top's earliest part at SS or FF, which covers the spread of the top's own
+clock tree between its early and late arrival, and at most 0 ps, so that no
+budget spares the engine hold repair. Interfaces are used by the top
+exactly as listed, and ``stat_stall`` and the top three bits of each lane's
+data are not read by the top.
+
+.. list-table:: Engine port budgets (ps), from run R5
+   :header-rows: 1
+
+   * - interface
+     - mode
+     - direction
+     - setup: worst instance
+     - top part
+     - margin
+     - budget
+     - engine part
+     - hold: worst instance and corner
+     - top part
+     - budget
+   * - ``cin_*`` data and control
+     - func
+     - input
+     - ``u_eng1``
+     - 326.9
+     - 80
+     - 410
+     - 366
+     - ``u_eng4``, FF
+     - 31.7
+     - 0
+   * - ``cin_credit``
+     - func
+     - output
+     - ``u_eng1``
+     - 181.7
+     - 80
+     - 265
+     - 511
+     - ``u_eng2``, FF
+     - -17.7
+     - -40
+   * - ``tb_*``
+     - func
+     - input
+     - ``u_eng0``
+     - 282.6
+     - 80
+     - 365
+     - 411
+     - ``u_eng1``, FF
+     - 28.2
+     - 0
+   * - ``cout_cmd_valid``, ``cout_cmd_data``
+     - func
+     - output
+     - ``u_eng0``
+     - 287.5
+     - 80
+     - 370
+     - 406
+     - ``u_eng5``, SS
+     - -26.3
+     - -50
+   * - ``cout_lit_valid``, ``cout_lit_data``
+     - func
+     - output
+     - ``u_eng0``
+     - 314.7
+     - 80
+     - 395
+     - 381
+     - ``u_eng4``, SS
+     - -28.6
+     - -50
+   * - ``cout_cmd_credit``, ``cout_lit_credit``
+     - func
+     - input
+     - ``u_eng4``
+     - 284.2
+     - 80
+     - 365
+     - 411
+     - ``u_eng0``, FF
+     - 42.1
+     - 0
+   * - ``stat_*``
+     - func
+     - output
+     - ``u_eng2``
+     - 191.9
+     - 80
+     - 275
+     - 501
+     - ``u_eng1``, SS
+     - -27.4
+     - -50
+   * - ``clk_en``
+     - func
+     - input
+     - ``u_eng2``
+     - 227.9
+     - 80
+     - 310
+     - 466
+     - ``u_eng1``, FF
+     - 39.6
+     - 0
+   * - ``rst_n``
+     - func
+     - input
+     - ``u_eng3``
+     - 169.0
+     - 80
+     - 250
+     - 526
+     - ``u_eng4``, FF
+     - 32.4
+     - 0
+   * - ``scan_in``
+     - shift
+     - input
+     - ``u_eng0``
+     - 3512.9
+     - 1000
+     - 4515
+     - 5461
+     - ``u_eng4``, FF
+     - 3.8
+     - -20
+   * - ``scan_out``
+     - shift
+     - output
+     - ``u_eng0``
+     - 3547.0
+     - 1000
+     - 4550
+     - 5426
+     - ``u_eng5``, FF
+     - 28.3
+     - 0
+   * - ``scan_en``
+     - shift
+     - input
+     - ``u_eng5``
+     - 4083.1
+     - 1000
+     - 5085
+     - 4891
+     - ``u_eng4``, FF
+     - 177.3
+     - 0
+
+
+The clock insertion delay is shared in the same way. At SS the top's tree
+reaches the engines' ``clk`` pins 152 to 178 ps after the clock port, and
+each engine's own tree adds at most 305 ps (run R5). The top keeps 250 ps,
+its worst instance with 10% of the 650 ps limit over it, and the engine has
+the remaining 400 ps. ``make budgets`` fails when either share is exceeded at
+any corner.
 
 Scan
 ----

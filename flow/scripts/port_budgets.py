@@ -17,6 +17,9 @@ REPOSITORY = SCRIPTS.parent.parent
 
 SESSIONS = [("SS", "func"), ("FF", "func"), ("SS", "shift"), ("FF", "shift")]
 ENGINES = [f"u_eng{index}" for index in range(6)]
+# shares of the 650 ps clock insertion limit, from the measured insertion as for the port budgets
+TOP_INSERTION_SHARE = 250.0
+ENGINE_INSERTION_SHARE = 400.0
 GROUPS = {
     "func": ["cin", "cin_credit", "tb", "cout_cmd", "cout_lit", "cout_credit", "stat", "clk_en", "rst_n"],
     "shift": ["scan_in", "scan_out", "scan_en"],
@@ -360,6 +363,15 @@ def main():
                              "gates": session["gates"]}
         except Fault as fault:
             faults.append(f"{name}: {fault}")
+
+    for name, result in results.items():
+        for engine, figures in result["insertion"].items():
+            if figures["top_late"] > TOP_INSERTION_SHARE:
+                faults.append(f"{name}: the clock reaches {engine}'s pin at {figures['top_late']:.1f} ps, "
+                              f"over the top's share of {TOP_INSERTION_SHARE:.0f} ps")
+            if figures["inside_max"] > ENGINE_INSERTION_SHARE:
+                faults.append(f"{name}: {engine}'s own tree takes {figures['inside_max']:.1f} ps, "
+                              f"over the engine's share of {ENGINE_INSERTION_SHARE:.0f} ps")
 
     rows = proposal(results, arguments.setup_share, arguments.hold_margin)
     lines = [["interface", "mode", "dir", "SS inst", "setup", "budget", "engine", "FF inst", "hold", "SS inst",
