@@ -63,7 +63,8 @@ set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan chains, timed in the shift mode
+# The flow repairs hold on the shift paths in this mode too, so the scan inputs carry the shift mode's minimum.
 set_input_delay {*}$outside -max 240 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 240 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -97,6 +97,14 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.02, 0.24]
+output_ns = [0.0, 0.24]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
