@@ -36,9 +36,13 @@ if {$needed} {
     # repair on extracted wires
     remove_fillers
     global_route -start_incremental
+    # Setup is repaired 10 ps past zero, since the nets it touches are routed again. Hold is repaired only where it
+    # fails: padding endpoints that already meet it put a thousand buffers on setup paths that had just closed.
     repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin 10
+    repair_timing -setup -setup_margin 10
+    if {[dict get $before hold] < 0} {
+        repair_timing -hold -hold_margin 10
+    }
     detailed_placement
     check_placement -verbose
 
