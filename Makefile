@@ -127,14 +127,15 @@ synth-top: $(TOP)/synth.v
 
 # top floorplan, grid, scan flops and placement
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE_VIEWS) FORCE
-	@$(STAMP) $@ flow/common.tcl flow/psel_top/floorplan.tcl $< $(ENGINE_VIEWS) $(wildcard flow/scripts/top_*.py) \
+	@$(STAMP) $@ flow/common.tcl flow/psel_top/floorplan.tcl flow/psel_top/settings.tcl $< $(ENGINE_VIEWS) \
+		$(wildcard flow/scripts/top_*.py) \
 		--text "$(TOOL_VERSIONS)"
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call run_stage,$(TOP),psel_top,floorplan)
 
-$(eval $(call stage_rules,$(TOP),psel_top,pdn,floorplan,))
-$(eval $(call stage_rules,$(TOP),psel_top,scan,pdn,))
-$(eval $(call stage_rules,$(TOP),psel_top,place,scan,constraints/psel_top.func.sdc))
+$(eval $(call stage_rules,$(TOP),psel_top,pdn,floorplan,flow/psel_top/settings.tcl))
+$(eval $(call stage_rules,$(TOP),psel_top,scan,pdn,flow/psel_top/settings.tcl))
+$(eval $(call stage_rules,$(TOP),psel_top,place,scan,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
 $(eval $(call stage_rules,$(TOP),psel_top,cts,place,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
 $(eval $(call stage_rules,$(TOP),psel_top,route,cts,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
 $(eval $(call stage_rules,$(TOP),psel_top,eco,route,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))

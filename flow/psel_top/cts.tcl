@@ -11,7 +11,7 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
 # port budgets count from the trees' mean arrival once they are built, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $constraints
-unset_case_analysis [get_ports scan_en]
+time_shift_paths
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@ source [file join $flow_dir psel_top settings.tcl]
 open_stage route
 set ::clock_tree_built 1
 read_sdc $constraints
-unset_case_analysis [get_ports scan_en]
+time_shift_paths
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

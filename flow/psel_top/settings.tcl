@@ -22,13 +22,21 @@ proc read_timing {{corner_list {SS FF}}} {
     }
 }
 
+# The flow times shift paths too, so that hold repair reaches every scan input. scan_en changes only in shift, at
+# 10 ns, so its hold into every SE and TE pin is repaired against the shift mode's minimum delay, and its setup is
+# left out.
+proc time_shift_paths {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 proc open_stage {previous {corner_list {SS FF}}} {
     if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
     read_timing $corner_list
     read_db [file join $::build_dir $previous.odb]
     read_sdc $::constraints
-    # the flow times shift paths too, so that hold repair reaches every scan input
-    unset_case_analysis [get_ports scan_en]
+    time_shift_paths
     set_wire_values
     set_dont_use $::dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
