@@ -205,14 +205,17 @@ layout-figures: final-engine final-top
 	$(PYTHON) flow/scripts/layout_figures.py --engine $(ENGINE)/final.def --top $(TOP)/final.def \
 		--lef $(ENGINE)/views/psel_engine.lef
 
-# every level to GDS and the whole sign-off, engine first, then the project's own checks
+# every level to GDS and the whole sign-off, engine first, then the project's own checks and the hand-off views
+# SIGNOFF_FLAGS=--release applies the release bars, which compare the figures with runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: final-engine final-top
-	$(SIGNOFF) run signoff/psel_engine.toml
-	$(SIGNOFF) run signoff/psel_top.toml
+	$(SIGNOFF) run signoff/psel_engine.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/psel_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
-	$(MAKE) equiv flat-timing layout-figures power
+	$(MAKE) equiv flat-timing budgets layout-figures power
 	$(PYTHON) flow/scripts/ir_total.py --engine $(BUILD)/signoff/psel_engine/report.json \
 		--top $(BUILD)/signoff/psel_top/report.json
+	$(MAKE) handoff placement-pictures
 
 clean:
 	rm -rf $(ENGINE) $(TOP)
