@@ -67,29 +67,29 @@ Engine i stands in row i/2 (row 0 is north) and column i%2 (column 0 is
 west). The west column is mirrored about the y axis (MY), so that every
 engine's pin edge faces the spine.
 
-.. list-table:: Outline and engine places, R2
+.. list-table:: Outline and engine places, R6
    :header-rows: 1
 
    * - instance
      - origin (um)
      - orientation
    * - ``u_eng0``, ``u_eng1``
-     - (3.996, 233.28), (298.404, 233.28)
+     - (3.996, 233.28), (289.764, 233.28)
      - MY, R0
    * - ``u_eng2``, ``u_eng3``
-     - (3.996, 120.96), (298.404, 120.96)
+     - (3.996, 120.96), (289.764, 120.96)
      - MY, R0
    * - ``u_eng4``, ``u_eng5``
-     - (3.996, 8.64), (298.404, 8.64)
+     - (3.996, 8.64), (289.764, 8.64)
      - MY, R0
    * - top die
-     - 518.40 x 345.60
+     - 501.12 x 345.60
      -
    * - engine die
-     - 216.00 x 103.68
+     - 207.36 x 103.68
      -
    * - spine
-     - x from 219.996 to 298.404
+     - x from 211.356 to 289.764
      -
 
 The top's abstract closes M1 to M9 over the whole die, apart from the pins,
@@ -101,7 +101,7 @@ M7.
    :width: 600
    :alt: placement of the top with its six engines
 
-   Placement of the top, R5. Cells are colored by the unit in their name,
+   Placement of the top, R6. Cells are colored by the unit in their name,
    cells with no unit in their name by the unit of the nearest named cell in
    the netlist, and the clock tree in grey.
 
@@ -109,7 +109,7 @@ M7.
    :width: 600
    :alt: placement of the engine with its eight SRAMs
 
-   Placement of the engine, R5, colored in the same way.
+   Placement of the engine, R6, colored in the same way.
 
 Pins
 ----
@@ -122,7 +122,7 @@ east, and within a link as ``valid``, ``ready``, ``last`` and then
 ``scan_en``, ``cmd_credit``, ``cmd_data[255:128]`` and ``scan_out``, so the
 clocks lie in the middle of the south edge of the spine.
 
-.. list-table:: Pins of the top, R2
+.. list-table:: Pins of the top, R6
    :header-rows: 1
 
    * - edge
@@ -132,18 +132,18 @@ clocks lie in the middle of the south edge of the spine.
      - pins
    * - north
      - ``cand0_*`` to ``cand5_*``
-     - M5 (1,003), M7 (599)
-     - x 205.836 to 312.592
+     - M5 (1,005), M7 (597)
+     - x 197.10 to 304.04
      - 1,602
    * - south
      - ``cmd_*``, ``clk``, ``aclk``, ``rst_n``, ``scan_*``
-     - M5 (234), M7 (142)
-     - x 246.672 to 271.692
+     - M5 (237), M7 (139)
+     - x 238.19 to 262.96
      - 376
    * - south, clock pins
      - ``clk``, ``aclk``
      - M5
-     - x 259.404, 259.500
+     - x 250.38, 250.48
      -
    * - west, between engine rows 0 and 1
      - ``tbl_*``
@@ -161,7 +161,7 @@ grouped from north to south. Its clock pin is at the middle of the edge.
 The top joins these pins to its own registers beside each engine, so the
 chip never connects to them.
 
-.. list-table:: Pins of the engine in R0, R2
+.. list-table:: Pins of the engine in R0, R2 and R6
    :header-rows: 1
 
    * - group
@@ -221,7 +221,7 @@ straps cross and join by vias.
      -
      - 1.6 um at a 5.2 um pitch, the supply pins
 
-.. list-table:: Supply pins, R2
+.. list-table:: Supply pins, R6
    :header-rows: 1
 
    * - level
@@ -229,13 +229,13 @@ straps cross and join by vias.
      - first strap (lower edge)
      - extent
    * - ``psel_top``, vertical M9
-     - 98
+     - 95
      - ``VSS`` x 4.496, ``VDD`` x 7.096 um
      - y 0.531 to 345.069 um
    * - ``psel_engine``, horizontal M6
      - 19
      - ``VSS`` y 1.449, ``VDD`` y 1.833 um
-     - x 1.08 to 214.92 um
+     - x 1.08 to 206.28 um
 
 The top is planned for the chip's bump lattice, ``VDD`` and ``VSS`` each on
 a 50 um square pitch and offset from each other by half a pitch, with each
@@ -373,6 +373,74 @@ and outputs carry 10 fF.
 hold only there. In ``shift`` mode every port, ``scan_en`` included, has
 3 ns on the clock of its registers.
 
+Engine port budgets
+-------------------
+
+The engine is signed off on its own with one budget per interface, which
+holds for all six placed instances and is checked again by flat timing of
+both levels. Delays count from the mean clock arrival at the engine's
+registers. Their derivation from the top's measured part of each path is
+given in *PSEL specification*, section Port budgets.
+
+.. list-table:: Engine port budgets
+   :header-rows: 1
+
+   * - interface
+     - mode
+     - maximum delay (ps)
+     - minimum delay (ps)
+   * - ``cin_*`` inputs
+     - func
+     - 410
+     - 0
+   * - ``cin_credit``
+     - func
+     - 265
+     - -40
+   * - ``tb_*``
+     - func
+     - 365
+     - 0
+   * - ``cout_cmd_valid``, ``cout_cmd_data``
+     - func
+     - 370
+     - -50
+   * - ``cout_lit_valid``, ``cout_lit_data``
+     - func
+     - 395
+     - -50
+   * - ``cout_cmd_credit``, ``cout_lit_credit``
+     - func
+     - 365
+     - 0
+   * - ``stat_*``
+     - func
+     - 275
+     - -50
+   * - ``clk_en``
+     - func
+     - 310
+     - 0
+   * - ``rst_n``
+     - func
+     - 250
+     - 0
+   * - ``scan_in``
+     - shift
+     - 4515
+     - -20
+   * - ``scan_out``
+     - shift
+     - 4550
+     - 0
+   * - ``scan_en``
+     - shift
+     - 5085
+     - 0
+
+Of the 650 ps clock insertion limit the top keeps 250 ps up to the engines'
+``clk`` pins and each engine 400 ps for its own tree.
+
 Reset
 -----
 
@@ -396,9 +464,10 @@ sampled high (*PSEL interface*, Resets). A start-up runs as follows:
    as not loaded and no stream is granted to an engine that is not loaded.
 #. Offer streams on the north links.
 
-A core reset that starts within four cycles after a table load's last word
-can lose that load's last words, and the load must then be made again. A
-core reset that starts while an AXI write is in flight to a register that
+A core reset whose pin is first sampled low at the edge that takes a table
+load's last word loses the load's last two words, and one sampled low at the
+next edge loses the last word. The load must then be made again. A core
+reset that starts while an AXI write is in flight to a register that
 the core side reads is not supported.
 
 Table loads
@@ -429,11 +498,14 @@ at most 31) when the core reset ends. The coder must meet these rules
 - it takes a command's literals as the next ceil(n / 7) literal records of
   the same engine,
 - when it cannot decode a command before the command's literals, it keeps at
-  least 293 literal records for each engine, because the command lane of an
-  engine can run that far ahead of its literal lane.
+  least 595 records for each engine, besides the beats that its credits
+  cover, because the command lane of an engine can run 305 literal records
+  ahead of its literal lane.
 
-The last bound has no fix in the design (*PSEL design review*, S5). A
-coder with less storage can deadlock the link.
+The design does not bound that lead (*PSEL design review*, S5), and a coder
+with less storage can deadlock the link. Both figures are the largest that
+the testbench's storage runs reached, with a coder model of exactly 595
+records, not bounds proved for every input.
 
 Scan
 ----
@@ -483,8 +555,6 @@ These parts are estimates or were not checked:
   the SRAMs' power is what their views and the configured macro power
   state.
 - One set of RC rules serves every corner.
-- Flat timing covers setup at SS and hold at FF only. Hold at SS and setup
-  at FF across the engine boundaries rest on the sign-off of each level.
 - The equivalence check holds ``scan_en`` at 0, pairs no registers, and at
   the top checks neither glitches nor the ``clk`` and ``aclk`` crossings.
   Scan mode rests on the scan shift simulation.

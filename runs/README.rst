@@ -141,3 +141,36 @@ over the core.
      - 0
      - 60.6%
      - signoff.rst (SIGNOFF PASS at both levels in R4)
+   * - R5
+     - b93c648
+     - both, engine at its 63% outline
+     - final, GDS; engine whole sign-off
+     - +18.8 engine, +9.3 top (sign-off slack check)
+     - 0
+     - +9.8 engine, +9.6 top
+     - none
+     - 0
+     - 63.3%
+     - layout.rst, signoff.rst
+   * - R6
+     - 3183f3b (engine), 71f10ab (top)
+     - both, on the per-interface port budgets
+     - final, GDS
+     - +22.7 engine, +18.3 top (sign-off slack check)
+     - 0
+     - +8.9 engine, +10.4 top
+     - none
+     - 0
+     - 63.4%
+     - layout.rst
+   * - R6 flat
+     - 71f10ab
+     - both, flat, SS and FF, func and shift
+     - extracted timing, port budgets
+     - +10.9
+     - 0
+     - +10.5
+     -
+     -
+     -
+     - layout.rst

@@ -208,3 +208,360 @@ is idle only before its table load and after its last stream. The bench
 drives random data on the north and table ports while they are not valid,
 so the input and hold buffers behind them switch in the idle windows too,
 about 5.7 mW of the idle figure, which is therefore on the high side.
+
+R5 and R6: the 63% outline, port budgets and closure
+----------------------------------------------------
+
+R5 (commit b93c648) takes the engine from 216.00 to 207.36 x 103.68 um,
+3800 sites by 376 rows, so that the routed engine sits at 63% of its core.
+The packing script filled the narrower core with the same four SRAM
+columns, and the pin script placed the same pins, since the edge keeps its
+height. The top keeps its 78.408 um spine and narrows to 501.12 x 345.60 um
+(1.45:1). The engine's whole sign-off on R5 passed every check but
+``record``, whose figures still held the R2 outline.
+
+From R5, ``make budgets`` measured the top's part of every engine port path
+in the flat design, and the engine's constraints took one budget per
+interface (*PSEL specification*, section Port budgets). R6 is the engine
+re-closed on those constraints and the top rebuilt on its new abstract.
+Three misses were found and fixed at their cause on the way:
+
+- The engine's whole sign-off failed hold in shift at TT and FF, by up to
+  12.9 ps, from ``scan_in[6]`` to a scan flop's SI. The flow repairs hold on
+  the shift paths from the functional constraints, where ``scan_in`` still
+  had a minimum of 0 against the shift mode's -20 ps. The functional
+  constraints now carry -20 ps too (3183f3b).
+- The top's routed database missed setup by 3.4 ps on a dispatcher path to
+  the south-west engine's port registers. The ECO stage fixed it, then
+  padded 1,805 endpoints that already met hold, with 1,355 buffers, and
+  routed 2,980 nets again, which left setup at -5.7 ps. The ECO stage now
+  repairs hold only where it fails and setup 10 ps past zero (7750226).
+- The top's slack check and flat timing failed hold in shift at FF by 5 ps,
+  from ``scan_en`` to two collector SE pins. The flow lifted the case
+  analysis on ``scan_en`` without an input delay, so that hold was never
+  repaired. Every top stage now gives ``scan_en`` its shift minimum and
+  leaves its setup out (71f10ab).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2
+     - R5
+     - R6
+   * - engine die
+     - 216.00 x 103.68 um
+     - 207.36 x 103.68 um, 21,499 um2
+     - same
+   * - engine utilization, routed
+     - 60.6%
+     - 63.3%
+     - 63.4%
+   * - engine setup, hold (sign-off)
+     - +32.3, +10.4 ps
+     - +18.8, +9.8 ps
+     - +22.7, +8.9 ps
+   * - engine IR drop
+     - 0.383%
+     - 0.383%
+     - 0.383%
+   * - top die
+     - 518.40 x 345.60 um (1.5:1)
+     - 501.12 x 345.60 um (1.45:1), 173,187 um2
+     - same
+   * - top setup, hold (sign-off slack check)
+     - +30.8, +6.4 ps
+     - +9.3, +9.6 ps
+     - +18.3, +10.4 ps
+   * - top cells, of them hold buffers
+     - 65,733, 8,766
+     - 68,987, 12,155
+     - 63,056, 5,690
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+Flat timing of R6 (``make flat-timing``), with the timer's joint-input
+model off in the flat sessions (see below), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS func setup
+     - SS func hold
+     - FF func setup
+     - FF func hold
+     - SS shift hold
+     - FF shift hold
+   * - worst
+     - +10.86 (top)
+     - +28.45
+     - +189.93
+     - +10.52
+     - +28.45
+     - +10.52
+   * - into an engine, worst of six
+     - +165.99 (``u_eng4``)
+     - +126.67
+     - +436.21
+     - +43.77
+     - +126.67
+     - +43.77
+   * - out of an engine, worst of six
+     - +109.29 (``u_eng1``)
+     - +99.74
+     - +447.32
+     - +41.15
+     - +99.74
+     - +41.15
+   * - inside every engine
+     - +16.36
+     - +28.45
+     - +240.41
+     - +10.52
+     - +28.45
+     - +10.52
+   * - clk to aclk, aclk to clk
+     - +128.89, +262.88
+     - +112.38, +81.58
+     - +444.69, +496.52
+     - +43.77, +32.32
+     - +112.38, +81.58
+     - +43.77, +32.32
+
+Setup in shift is over 4.1 ns at both corners. ``clk`` reaches its flops
+from 406 to 492 ps at SS, a skew of 86.2 ps without clock pessimism removal
+and 72.4 ps with it. ``aclk`` spans 406 to 468 ps, 61.7 ps and 25.8 ps. The
+120 ps limit is held to the skew without removal, the spread over every flop
+of both levels. There are no unconstrained endpoints.
+
+The flat setup figure no longer reads below the levels. On R2 the worst
+path inside ``u_eng5`` (``u_intake.stage[1][172]`` to ``u_intake.top2[17]``)
+had +17.21 ps flat against +27.88 ps in the engine's own session. Compared
+stage by stage, the clock arrivals differ by the top's tree and cancel after
+pessimism removal (-22.49 ps in both), uncertainty, setup time and derates
+are equal, both sessions read the same extraction with no unannotated net,
+and every capacitance and slew is equal. The one difference was the MAJx2
+``_64569_``, B to Y, at 60.30 ps alone and 70.76 ps flat: the layout timer
+treated its A and B inputs, on different nets, as switching together. The
+six identical engine copies read 21.74, 27.29, 21.74, 27.29, 21.74 and
+17.21 ps, and swapping the names of two engines moved the effect with the
+names. The flat session was the wrong one, and it now turns that model off
+(tools/README.rst), so that every arc reads its table as the sign-off timer
+does. Every engine copy then reads exactly as the engine does alone.
+
+Budget use by the worst of the six instances, from ``make budgets`` on R6
+against the budgets of the constraints (which were set from R5):
+
+.. list-table:: Setup slack of the worst path through each interface (ps, flat, SS), R6
+   :header-rows: 1
+
+   * - interface
+     - ``u_eng0``
+     - ``u_eng1``
+     - ``u_eng2``
+     - ``u_eng3``
+     - ``u_eng4``
+     - ``u_eng5``
+     - budget
+     - worst top part
+     - budget used
+   * - cin (func)
+     - 272.1
+     - 259.0
+     - 311.7
+     - 311.3
+     - 367.7
+     - 385.6
+     - 410
+     - 314.1 (``u_eng1``)
+     - 77%
+   * - cin_credit (func)
+     - 376.0
+     - 338.7
+     - 452.7
+     - 444.4
+     - 456.7
+     - 386.8
+     - 265
+     - 198.0 (``u_eng1``)
+     - 75%
+   * - tb (func)
+     - 351.8
+     - 351.2
+     - 401.0
+     - 401.2
+     - 360.5
+     - 370.0
+     - 365
+     - 234.4 (``u_eng1``)
+     - 64%
+   * - cout_cmd (func)
+     - 263.4
+     - 210.7
+     - 340.2
+     - 337.0
+     - 368.6
+     - 324.7
+     - 370
+     - 325.7 (``u_eng1``)
+     - 88%
+   * - cout_lit (func)
+     - 186.7
+     - 109.3
+     - 317.1
+     - 325.3
+     - 323.8
+     - 330.0
+     - 395
+     - 404.5 (``u_eng1``)
+     - 102%
+   * - cout_credit (func)
+     - 383.0
+     - 383.9
+     - 386.1
+     - 412.5
+     - 305.2
+     - 335.0
+     - 365
+     - 283.8 (``u_eng4``)
+     - 78%
+   * - stat (func)
+     - 487.6
+     - 378.9
+     - 480.0
+     - 393.9
+     - 416.0
+     - 484.5
+     - 275
+     - 154.8 (``u_eng1``)
+     - 56%
+   * - clk_en (func)
+     - 239.3
+     - 244.0
+     - 185.9
+     - 194.9
+     - 166.0
+     - 189.7
+     - 310
+     - 241.4 (``u_eng4``)
+     - 78%
+   * - rst_n (func)
+     - 416.4
+     - 404.3
+     - 404.6
+     - 396.3
+     - 405.6
+     - 425.6
+     - 250
+     - 171.4 (``u_eng3``)
+     - 69%
+   * - scan_in (shift)
+     - 6310.6
+     - 6265.3
+     - 6413.6
+     - 6373.1
+     - 6567.6
+     - 6555.6
+     - 4515
+     - 3452.9 (``u_eng1``)
+     - 76%
+   * - scan_out (shift)
+     - 6145.4
+     - 6222.9
+     - 6310.7
+     - 6362.5
+     - 6451.6
+     - 6485.6
+     - 4550
+     - 3512.2 (``u_eng0``)
+     - 77%
+   * - scan_en (shift)
+     - 4275.5
+     - 4199.8
+     - 4761.2
+     - 4224.2
+     - 4726.7
+     - 4645.3
+     - 5085
+     - 4106.7 (``u_eng1``)
+     - 81%
+
+.. list-table:: Hold: the top's earliest part against the minimum delay (ps, flat), R6
+   :header-rows: 1
+
+   * - interface
+     - earliest top part, FF
+     - earliest top part, SS
+     - minimum delay
+     - margin left
+   * - cin
+     - 29.2 (``u_eng5``)
+     - 65.6 (``u_eng5``)
+     - 0
+     - 29.2
+   * - cin_credit
+     - -10.2 (``u_eng2``)
+     - -0.1 (``u_eng2``)
+     - -40
+     - 29.8
+   * - tb
+     - 25.3 (``u_eng1``)
+     - 64.5 (``u_eng4``)
+     - 0
+     - 25.3
+   * - cout_cmd
+     - -18.6 (``u_eng2``)
+     - -32.5 (``u_eng0``)
+     - -50
+     - 17.5
+   * - cout_lit
+     - -18.4 (``u_eng3``)
+     - -33.8 (``u_eng0``)
+     - -50
+     - 16.2
+   * - cout_credit
+     - 39.4 (``u_eng0``)
+     - 80.8 (``u_eng3``)
+     - 0
+     - 39.4
+   * - stat
+     - -25.1 (``u_eng2``)
+     - -31.8 (``u_eng2``)
+     - -50
+     - 18.2
+   * - clk_en
+     - 38.7 (``u_eng1``)
+     - 80.2 (``u_eng1``)
+     - 0
+     - 38.7
+   * - rst_n
+     - 34.3 (``u_eng0``)
+     - 69.4 (``u_eng5``)
+     - 0
+     - 34.3
+   * - scan_in
+     - 4.6 (``u_eng4``)
+     - 15.4 (``u_eng4``)
+     - -20
+     - 24.6
+   * - scan_out
+     - 25.7 (``u_eng5``)
+     - 50.6 (``u_eng5``)
+     - 0
+     - 25.7
+   * - scan_en
+     - 205.0 (``u_eng2``)
+     - 401.1 (``u_eng2``)
+     - 0
+     - 205.0
+
+Every path through every interface of every instance passes in flat timing
+on the one engine constraint set. The literal lane of ``u_eng1`` uses 102%
+of its setup budget: R6's top needs 404.5 ps from the engine's
+``cout_lit_valid`` to the collector's ``c0_valid`` register, where R5 needed
+314.7 ps. The path still has 109.3 ps of slack, because the engine's own
+part is shorter than the 381 ps the budget leaves it, but the engine's
+sign-off alone no longer covers that path, and flat timing does.
