@@ -73,13 +73,17 @@ insertion delay and the ``aclk`` registers 395 to 457 ps. These latency
 figures are from the flow's reports, not from a flat timing run across both
 levels, which is not written yet.
 
+The pictures below are of the latest routed levels, R6 (``make
+picture-engine picture-top PICTURE_STAGE=final``); the placement pictures
+beside them come from ``make placement-pictures``.
+
 .. image:: psel_engine_final.png
    :width: 600
-   :alt: routed engine
+   :alt: routed engine, R6
 
 .. image:: psel_top_final.png
    :width: 600
-   :alt: routed top
+   :alt: routed top, R6
 
 R2: denser engine grid
 ----------------------
@@ -565,3 +569,92 @@ of its setup budget: R6's top needs 404.5 ps from the engine's
 314.7 ps. The path still has 109.3 ps of slack, because the engine's own
 part is shorter than the 381 ps the budget leaves it, but the engine's
 sign-off alone no longer covers that path, and flat timing does.
+
+Top hold buffers
+----------------
+
+R2's top carried 8,766 hold buffers. Read before hold repair at the clock
+tree stage on R2 (FF, func and shift alike, since the scan flops' SI check
+has no mode condition), 3,357 endpoints lay under the repair's 10 ps
+margin: 3,050 from the ``cand`` ports into the dispatcher's skid registers,
+33 ps short on average, 303 on the scan shift paths, 4.8 ps short on
+average, and 4 on the control port. Outputs, the engine boundaries and the
+internal paths had none. The worst ``cand`` path at FF splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - FF
+     - SS
+   * - 5% derates on the two whole clock paths (reference early, capture late)
+     - 30.0 ps
+     - 47.0 ps
+   * - of which on the tree the two share, with no pessimism credit because
+       the launch is an input delay against the mean arrival
+     - 17.0 ps
+     - 26.3 ps
+   * - capture register later than the mean arrival
+     - 11.1 ps
+     - 19.3 ps
+   * - hold uncertainty
+     - 8.0 ps
+     - 8.0 ps
+   * - library hold time
+     - 1.3 ps
+     - 3.1 ps
+   * - port, driving cell and input buffer
+     - -13.5 ps
+     - -28.7 ps
+   * - the flow's repair margin
+     - 10 ps
+     - 10 ps
+
+Both registers sit 12 cells deep in the tree (about 306 ps at FF), so depth
+is not what parts them, but it is what the derates multiply. By cause, R2's
+final layout held 6,526 buffers on input port paths (6,502 of them on
+``cand``), 1,168 on engine outputs into the collector, 1,030 on scan shift
+paths (on SI branches only, none on a functional pin), and 42 elsewhere.
+The 1,168 at the engine boundary and most of the rest past the clock tree
+stage were padding: the repair also pads endpoints that already meet its
+margin. At R2's route stage 980 endpoints were 4.4 ps short on average and
+took 3,784 buffers; repairing only the missed endpoints took 689.
+
+The top's ECO stage showed the same padding at its worst on R5: 1,355
+buffers on 1,805 endpoints that already met hold, which also broke setup.
+It now repairs hold only when hold fails (7750226). Before and after on the
+top, from the sign-off's own figures where a whole run exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2
+     - R5
+     - R6
+   * - hold buffers
+     - 8,766
+     - 12,155
+     - 5,690
+   * - standard cells (fillers, decaps and taps left out)
+     - 65,733
+     - 68,987
+     - 63,056
+   * - of the hold buffers on input port paths
+     - 6,526
+     -
+     - 4,640
+   * - hold slack, sign-off slack check
+     - +6.4 ps
+     - +9.6 ps
+     - +10.4 ps
+
+A further structural fix was tried on copies of R2 and not taken: the
+registers that only capture input ports were asked for 20 ps less clock
+latency (with ``-latency_as_skew`` and six buffer sizes), and every repair
+took only missed endpoints. It brought R2's top to 4,101 hold buffers
+(10,170.7 against 10,608.7 um2 of cells, standard-cell power at TT 86.5
+against 88.1 mW by default activity), but the flat ``clk`` skew rose from
+104.1 to 117.5 ps against the 120 ps limit (a 40 ps lead gave 133.8 ps), and
+the dispatcher's critical path scattered to +0.14 ps in the flow. The
+locked minimum delays of 0 were kept throughout.

@@ -228,3 +228,77 @@ Static IR drop over both levels from the two reports, with
 
 The figures of both levels equal those of R2, which were built from the
 same layouts.
+
+R5: the engine at its 63% outline
+---------------------------------
+
+The engine of commit b93c648 (207.36 x 103.68 um) passed every check but
+``record``, whose figures still held the R2 outline, and the outline goals
+(area and aspect) passed::
+
+    FAIL  record       12 of 15 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect
+            fail core_area_um2: 20832, recorded as 21709 (within 434)
+            fail die_area_um2: 21499, recorded as 22395 (within 448)
+    SIGNOFF FAIL psel_engine (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first whole run on the rebudgeted engine then failed hold in shift by
+12.9 ps on six ``scan_in`` paths, fixed in 3183f3b (runs/layout.rst, R5 and
+R6).
+
+R7: both levels of R6 signed off and recorded
+---------------------------------------------
+
+Both levels of R6 were run whole with ``--record``, the engine first and its
+report placed where the top's configuration reads it, from the checkout at
+commit 4c6bf65 (layouts of 3183f3b and 71f10ab). ``record`` writes the
+figures to runs/signoff.csv and compares nothing in such a run, so it reads
+N/A::
+
+    PASS  mutants      2 of 2 items passed, 558 s
+    PASS  ir           2 of 2 items passed, 503 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS psel_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  drc          3 of 3 items passed, 1360 s
+    PASS  sdc          21 of 21 items passed, 2690 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS psel_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``psel_engine``
+     - ``psel_top``
+   * - die
+     - 207.36 x 103.68 um, 21,499 um2, 2:1
+     - 501.12 x 345.60 um, 173,190 um2, 1.45:1
+   * - setup, hold (worst of all corners and modes)
+     - +22.7 ps, +8.9 ps
+     - +18.3 ps, +10.4 ps
+   * - static IR drop, VDD and VSS
+     - 0.383%, 0.380%
+     - 1.768%, 1.133%
+   * - coverage, lines and branches
+     - 100%, 99.65%
+     - 100%, 99.11%
+   * - mutants, all and control logic
+     - 30 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+   * - power of the workload run at TT
+     - 74.8 mW
+     - 476.0 mW
+   * - DRC windows run
+     - 47 of 231
+     - 357 of 1,785
+
+Static IR drop over both levels, with ``flow/scripts/ir_total.py``::
+
+    pass VDD: 0.383% (psel_engine) + 1.768% (psel_top) = 2.151% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.133% (psel_top) = 1.513% (at most 3.0%)
+
+The top's ``VDD`` drop rose from 1.48% at R2 to 1.77%, with its worst
+point over ``u_eng4``. The narrower outline carries 95 M9 straps per net
+instead of 98. The cause was not analysed further.
