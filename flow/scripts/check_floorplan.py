@@ -286,7 +286,8 @@ def behind_buffers(design, components, net_of, net, flops, port=False):
     """Scan flops whose SI the net reaches, or the ports, also through buffers and pairs of inverters."""
     found = []
     frontier = [(net, 0)]
-    for _ in range(8):
+    # hold repair can put a dozen buffers in a row on a scan input
+    for _ in range(64):
         following = []
         for current, inversions in frontier:
             for instance, pin in design["nets"].get(current, []):
