@@ -174,3 +174,62 @@ over the core.
      -
      -
      - layout.rst
+
+Review of 976421c
+-----------------
+
+Each finding of the review of commit 976421c, with the change, run or test
+that answers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - answer
+     - record
+   * - engine utilization
+     - engine at 207.36 x 103.68 um, top rebuilt on it with its 78.408 um
+       spine; the floorplan check holds a routed engine to 63% within one
+       point (b93c648); 63.4% at R6
+     - layout.rst, R5 and R6
+   * - flat timing corners
+     - setup and hold at SS and FF in both modes over every boundary,
+       inside each instance, the top and both crossings, failing on any
+       unlisted negative slack (59a71d1); passes on R6
+     - layout.rst, R5 and R6
+   * - flat against level
+     - the layout timer's joint-input model paired inputs on different nets
+       by instance name in the flat session; off there (df26bdc), every
+       engine copy times as the engine alone; skew printed with and without
+       pessimism removal, the limit held to the figure without
+     - layout.rst, R5 and R6
+   * - top hold buffers
+     - margin traced by item and buffers counted by cause; the ECO stage
+       no longer pads endpoints that meet hold (7750226), 8,766 at R2 and
+       5,690 at R6; an earlier clock for the input port registers was tried
+       and not taken
+     - layout.rst, Top hold buffers
+   * - south link storage (S5)
+     - bound kept in the specification, corrected to a lead of 305 and a
+       storage of 595 records; worst-case run on all six engines against a
+       coder of exactly that storage (eb7a3b1)
+     - verification.rst, South link storage
+   * - reset after a table load
+     - core resets at gaps 0 to 4 behind a load's last word, checked
+       against the rule now stated by edge (eb7a3b1)
+     - verification.rst
+   * - mutants
+     - ``engine:meta_blocks`` catches two of the command builder's four
+       survivors (e34f857); the other two and the top's two are argued from
+       the RTL
+     - verification.rst
+   * - idle power
+     - two idle windows of over 1,000 cycles with AXI and credit traffic
+       (704dd96); 8.50% on R2, measured again in the release run
+     - tests/power/README.rst
+   * - pictures
+     - placement pictures of both levels (7186ced), of R6
+     - layout.rst
+   * - paths
+     - runs/signoff.rst quotes no machine path (baec8d1)
+     - signoff.rst
