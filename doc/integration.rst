@@ -253,29 +253,30 @@ bumps over the block must analyse the drop again.
      - limit
      - run
    * - IR drop, engine
-     - 0.379% ``VDD``, 0.383% ``VSS``
+     - 0.383% ``VDD``, 0.380% ``VSS``
      - 0.5%
-     - R2, sign-off R4
+     - R6, sign-off R7
    * - IR drop, top
-     - 1.477% ``VDD``, 1.503% ``VSS``
+     - 1.768% ``VDD``, 1.133% ``VSS``
      - 2.5%
-     - R2, sign-off R4
+     - R6, sign-off R7
    * - IR drop, both levels added
-     - 1.856% ``VDD``, 1.886% ``VSS``
+     - 2.151% ``VDD``, 1.513% ``VSS``
      - 3%
-     - R2, sign-off R4
+     - R6, sign-off R7
    * - IR drop of the placed top, fed from the bumps
      - 0.60% ``VDD``, 0.70% ``VSS``
      - 2.5%
      - P1 and P2
    * - power of the workload run at TT
-     - 474.4 mW, each engine 74.4 mW, of which 54.1 mW in its SRAMs
+     - 476.0 mW, each engine 74.8 mW, of which 54.0 mW in its SRAMs
      -
-     - R2, sign-off R4
+     - R6, sign-off R7
    * - standard-cell power, all engines idle against full load, TT
-     - 16.2 mW against 193.8 mW (8.38%)
+     - 16.5 mW against 193.8 mW (8.50%), two idle windows of over 1,000
+       cycles with AXI and credit traffic
      - 15%
-     - R2
+     - R2, at 704dd96
 
 Clocks
 ------
@@ -295,29 +296,29 @@ balanced against the engines' own trees. The ``aclk`` tree is built to the
 insertion delay of the ``clk`` registers beside the register file. The chip
 sees the insertion delay below as the latency of the block's clock pins.
 
-.. list-table:: Clock latency, R2
+.. list-table:: Clock latency, R6
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``aclk``
    * - insertion delay over both levels, flat at SS
-     - 413 to 517 ps, skew 104 ps
-     - 428 to 500 ps, skew 72 ps
+     - 406 to 492 ps, skew 86 ps (72 ps with pessimism removal)
+     - 406 to 468 ps, skew 62 ps (26 ps)
    * - insertion delay over both levels, flat at FF
-     - 260 to 339 ps, skew 79 ps
-     - 276 to 320 ps, skew 44 ps
+     - 254 to 317 ps, skew 63 ps (56 ps)
+     - 263 to 306 ps, skew 44 ps (21 ps)
    * - mean arrival at the top's port registers, sign-off at SS, TT, FF
-     - 464, 355, 295 ps
-     - 463, 359, 301 ps
-   * - top's tree to the engines' ``clk`` pins, sign-off at SS
-     - 183 ps
+     - 457, 349, 289 ps
+     - 438, 340, 285 ps
+   * - top's tree to the engines' ``clk`` pins, flat at SS
+     - at most 178 ps (share 250 ps)
      -
-   * - engine's own tree, from its SS view (rising, 0 ps input slew)
-     - 258 to 294 ps
+   * - engine's own tree, flat at SS
+     - at most 305 ps (share 400 ps)
      -
    * - flat hold slack at FF, ``clk`` to ``aclk`` and ``aclk`` to ``clk``
-     - 25.44 ps and 49.05 ps
+     - 43.77 ps and 32.32 ps
      -
 
 The limits are 650 ps of insertion delay and 120 ps of skew over both
@@ -520,24 +521,25 @@ Sign-off status
 ---------------
 
 Both levels passed sign-off whole, the engine first and the top on the
-engine's report. Flat timing of both levels, the equivalence of both final
+engine's report. Flat timing of both levels at SS and FF in both modes, the
+port budgets of all six engine instances, the equivalence of both final
 netlists with the RTL and the scan shift through all 57 chains were run on
 the same layouts.
 
-.. list-table:: Sign-off, R4 on the R2 layouts, commit 9a12e14
+.. list-table:: Sign-off, R7 on the R6 layouts, commit 4c6bf65
    :header-rows: 1
 
    * - item
      - ``psel_engine``
      - ``psel_top``
    * - verdict
+     - SIGNOFF PASS, 28 checks passed
      - SIGNOFF PASS, 29 checks passed
-     - SIGNOFF PASS, 30 checks passed
    * - DRC windows run
-     - 49 of 242
-     - 364 of 1,820
+     - 47 of 231
+     - 357 of 1,785
    * - rules whose markers were not judged
-     - 12
+     - 11
      - 15
 
 These parts are estimates or were not checked:
