@@ -542,6 +542,35 @@ the same layouts.
      - 11
      - 15
 
+.. list-table:: Flat timing of both levels, R6, commit 71f10ab (``make flat-timing``)
+   :header-rows: 1
+
+   * - corner and mode
+     - worst setup
+     - worst hold
+     - worst into an engine (setup, hold)
+     - worst out of an engine (setup, hold)
+   * - SS, func
+     - +10.86 ps (top)
+     - +28.45 ps
+     - +165.99, +126.67 ps
+     - +109.29, +99.74 ps
+   * - FF, func
+     - +189.93 ps
+     - +10.52 ps
+     - +436.21, +43.77 ps
+     - +447.32, +41.15 ps
+   * - SS, shift
+     - +4199.80 ps
+     - +28.45 ps
+     - +4199.80, +126.67 ps
+     - +6145.43, +99.74 ps
+   * - FF, shift
+     - +5590.48 ps
+     - +10.52 ps
+     - +5590.48, +43.77 ps
+     - +6552.16, +41.15 ps
+
 These parts are estimates or were not checked:
 
 - Paths through the SRAMs are timed with the kit's typical-only views, with
