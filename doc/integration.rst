@@ -273,10 +273,10 @@ bumps over the block must analyse the drop again.
      -
      - R6, sign-off R7
    * - standard-cell power, all engines idle against full load, TT
-     - 16.5 mW against 193.8 mW (8.50%), two idle windows of over 1,000
+     - 15.3 mW against 196.2 mW (7.82%), idle windows of 1,260 and 1,351
        cycles with AXI and credit traffic
      - 15%
-     - R2, at 704dd96
+     - release 1.0, commit 56414d6
 
 Clocks
 ------

@@ -174,6 +174,18 @@ over the core.
      -
      -
      - layout.rst
+   * - REL
+     - 56414d6 (tag v1.0)
+     - both, from a clean checkout
+     - GDS, release sign-off, project checks, hand-off views
+     - +22.7 engine, +18.3 top; flat +10.9
+     - 0
+     - +8.9 engine, +10.4 top; flat +10.5
+     - none
+     - 0
+     - 63.4%
+     - signoff.rst (SIGNOFF PASS at both levels with the release bars)
+
 
 Review of 976421c
 -----------------

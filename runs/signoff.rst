@@ -302,3 +302,66 @@ Static IR drop over both levels, with ``flow/scripts/ir_total.py``::
 The top's ``VDD`` drop rose from 1.48% at R2 to 1.77%, with its worst
 point over ``u_eng4``. The narrower outline carries 95 M9 straps per net
 instead of 98. The cause was not analysed further.
+
+REL: release 1.0
+----------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
+56414d6, with ``build/`` empty: the engine to GDS at eight threads, then the
+top at six, the release sign-off of each level, and the project's own
+checks. Both levels were rebuilt to the same DEF and netlist as R6, so the
+release bars' ``record`` check met R7's figures. The run took 78 minutes
+and ended with exit 0::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1395 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    SCAN PASS psel_engine: 8 chains traced as stitched and shifted at their length
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 20 s, 66286 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 9 s, 140821 physical cells deleted
+    pass engine utilization                      63.4%  62% to 64%
+    pass subsystem (6 engines) SLVT share        14.3%  at most 32%
+    POWER PASS: idle standard-cell power is 7.82% of full load, within 15%
+    pass VDD: 0.383% (psel_engine) + 1.768% (psel_top) = 2.151% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.133% (psel_top) = 1.513% (at most 3.0%)
+    HANDOFF PASS: 15 views of 2 levels at 56414d6 (clean), manifest build/handoff/manifest.json
+
+Flat timing gave the figures of R6 (worst +10.86 ps setup, +10.52 ps hold,
+``clk`` skew 86.2 ps), and ``make budgets`` the same top parts and insertion
+shares. The idle power windows of the power run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - cycles
+     - AXI writes, reads
+     - credits
+     - standard cells
+   * - idle 1
+     - 1,260
+     - 77, 195
+     - 16
+     - 15.354 mW
+   * - idle 2
+     - 1,351
+     - 85, 199
+     - 15
+     - 15.320 mW
+   * - full load
+     - 512
+     -
+     -
+     - 196.184 mW
+
+Idle standard-cell power is 15.34 mW against 196.18 mW, 7.82%. The idle
+window from reset to the table load (123 cycles) is left out. The commit is
+tagged ``v1.0``.
