@@ -362,9 +362,16 @@ def damage(text):
 
 
 def platform_lefs():
-    return sorted(glob.glob(os.path.join(
-        os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")),
-        "lef", "*.lef")))
+    if "PLATFORM_DIR" in os.environ:
+        platform = os.environ["PLATFORM_DIR"]
+    elif "FLOW_HOME" in os.environ:
+        platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    else:
+        sys.exit("floorplan check: set FLOW_HOME to the flow's installation, or PLATFORM_DIR to its asap7 platform")
+    lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+    if not lefs:
+        sys.exit(f"floorplan check: {platform} holds no LEF files")
+    return lefs
 
 
 def main():

@@ -112,7 +112,12 @@ def main():
     parser.add_argument("--slvt", type=float, default=0.32, help="largest SLVT share")
     args = parser.parse_args()
 
-    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7"))
+    if "PLATFORM_DIR" in os.environ:
+        platform = Path(os.environ["PLATFORM_DIR"])
+    elif "FLOW_HOME" in os.environ:
+        platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    else:
+        sys.exit("layout figures: set FLOW_HOME to the flow's installation, or PLATFORM_DIR to its asap7 platform")
     lefs = [Path(p) for p in args.lef]
     lefs += sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [platform / "lef" / f"{name}.lef" for name in

@@ -262,7 +262,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed in the level")
     args = parser.parse_args()
 
-    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7"))
+    if "PLATFORM_DIR" in os.environ:
+        platform = Path(os.environ["PLATFORM_DIR"])
+    elif "FLOW_HOME" in os.environ:
+        platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    else:
+        sys.exit("placement picture: set FLOW_HOME to the flow's installation, or PLATFORM_DIR to its asap7 platform")
     sram_lefs = [platform / "lef" / f"{name}.lef" for name in
                  ("fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64")]
     block_sizes = lef_sizes(sram_lefs + [Path(path) for path in args.lef])

@@ -9,9 +9,19 @@ import json
 import os
 import re
 import subprocess
+import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-KIT_VERILOG = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog")
+
+
+def kit_verilog():
+    if "PLATFORM_DIR" in os.environ:
+        return os.path.join(os.environ["PLATFORM_DIR"], "verilog")
+    if "FLOW_HOME" in os.environ:
+        return os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog")
+    sys.exit("simulation: set FLOW_HOME to the flow's installation, or PLATFORM_DIR to its asap7 platform")
+
+
 CELL_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -30,7 +40,7 @@ def write_cell_models(path):
     """The kit's cell models, copied for the LVT and SLVT names, which the kit does not model."""
     text = ""
     for name in CELL_FILES:
-        source = os.path.join(KIT_VERILOG, "stdcell", name)
+        source = os.path.join(kit_verilog(), "stdcell", name)
         if not os.path.exists(source):
             raise SimulationError(f"cell model {source} is missing")
         with open(source) as handle:
@@ -56,7 +66,7 @@ def macro_models(description):
         if os.path.exists(os.path.join(ROOT, "designs", f"{name}.json")):
             continue
         own = os.path.join(ROOT, "rtl", "models", f"{name}.sv")
-        kit = os.path.join(KIT_VERILOG, f"{name}.v")
+        kit = os.path.join(kit_verilog(), f"{name}.v")
         if os.path.exists(own):
             models.append(own)
         elif os.path.exists(kit):
