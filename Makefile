@@ -164,7 +164,7 @@ ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top --selftest $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/final.def
-	$(MAKE) layout-figures equiv flat-timing
+	$(MAKE) layout-figures equiv flat-timing budgets
 	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
 	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/psel_engine_early
 	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/psel_top_early
@@ -269,7 +269,8 @@ placement-pictures: $(ENGINE)/$(PLACEMENT_STAGE).odb $(TOP)/$(PLACEMENT_STAGE).o
 	$(PYTHON) flow/scripts/placement_picture.py $(TOP)/$(PLACEMENT_STAGE).def $(TOP)/placement.png \
 		--lef $(ENGINE)/views/psel_engine.lef
 
-# the top's part of every engine port path in the flat routed design, and the engine port budgets from it
+# the top's part of every engine port path in the flat routed design, held to the engine's port budgets, and the
+# budgets that it would propose
 BUDGETS := $(BUILD)/budgets
 .PHONY: budgets
 budgets: final-engine final-top

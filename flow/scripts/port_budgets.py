@@ -5,6 +5,7 @@ import argparse
 import json
 import math
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -25,6 +26,8 @@ GROUPS = {
     "shift": ["scan_in", "scan_out", "scan_en"],
 }
 LEVELS = ["psel_engine", "psel_top"]
+CONSTRAINTS = {mode: REPOSITORY / "constraints" / f"psel_engine.{mode}.sdc" for mode in GROUPS}
+DELAY_COMMANDS = ("set_input_delay", "set_output_delay")
 
 
 class Fault(Exception):
@@ -224,6 +227,299 @@ def proposal(results, setup_share, hold_margin):
     return rows
 
 
+def commands(text):
+    """Tcl commands of a constraints file with the number of their first line, comments dropped."""
+    found = []
+    pending = ""
+    first = 0
+    for line_number, line in enumerate(text.splitlines(), 1):
+        if not pending:
+            first = line_number
+            if line.lstrip().startswith("#"):
+                continue
+        pending += line
+        if pending.endswith("\\"):
+            pending = pending[:-1] + " "
+            continue
+        if pending.count("{") > pending.count("}") or pending.count("[") > pending.count("]"):
+            pending += "\n"
+            continue
+        command = re.sub(r";\s*#.*$", "", pending).strip()
+        if command:
+            found.append((first, command))
+        pending = ""
+    if pending.strip():
+        found.append((first, pending.strip()))
+    return found
+
+
+def words_of(command):
+    """Words of one command as (kind, text, expanded), kind being brace, quote or bare."""
+    words = []
+    position = 0
+    while True:
+        while position < len(command) and command[position].isspace():
+            position += 1
+        if position == len(command):
+            return words
+        expanded = command.startswith("{*}", position) and position + 3 < len(command) \
+            and not command[position + 3].isspace()
+        if expanded:
+            position += 3
+        start = position
+        if command[position] == "{":
+            depth = 0
+            while True:
+                if position == len(command):
+                    raise Fault("a brace is never closed")
+                depth += {"{": 1, "}": -1}.get(command[position], 0)
+                position += 1
+                if not depth:
+                    break
+            word = ("brace", command[start + 1:position - 1])
+        elif command[position] == '"':
+            end = command.find('"', position + 1)
+            if end < 0:
+                raise Fault("a quote is never closed")
+            position = end + 1
+            word = ("quote", command[start + 1:end])
+        else:
+            depth = 0
+            while position < len(command) and (depth or not command[position].isspace()):
+                if command[position] == "\\":
+                    position += 1
+                elif command[position] == "[":
+                    depth += 1
+                elif command[position] == "]":
+                    depth -= 1
+                position += 1
+            if depth:
+                raise Fault("a bracket is never closed")
+            word = ("bare", command[start:position])
+        if position < len(command) and not command[position].isspace():
+            raise Fault(f"'{command[start:position + 1]}' runs into the next word")
+        words.append((*word, expanded))
+
+
+def substitution(text):
+    """The command inside a word that is exactly one [...], else None."""
+    if not text.startswith("["):
+        return None
+    depth = 0
+    for position, character in enumerate(text):
+        depth += {"[": 1, "]": -1}.get(character, 0)
+        if not depth:
+            return text[1:position] if position == len(text) - 1 else None
+    return None
+
+
+def literal_number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if math.isfinite(value) else None
+
+
+def port_pattern(pattern):
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.compile(expression)
+
+
+def get_ports(command, catalogue):
+    words = words_of(command)[1:]
+    direction = None
+    patterns = None
+    while words:
+        kind, text, expanded = words.pop(0)
+        if expanded:
+            raise Fault("get_ports with an expanded argument")
+        if kind == "bare" and text == "-filter" and words:
+            condition = re.fullmatch(r"\s*direction\s*==\s*(input|output)\s*", words.pop(0)[1])
+            if not condition:
+                raise Fault("get_ports with a filter other than on the direction")
+            direction = condition.group(1)
+        elif kind == "bare" and text.startswith("-"):
+            raise Fault(f"get_ports with {text}")
+        elif patterns is None and (kind != "bare" or not re.search(r"[\[$\\]", text)):
+            patterns = text.split()
+        else:
+            raise Fault(f"get_ports with '{text}'")
+    if not patterns:
+        raise Fault("get_ports without a port")
+    names = set()
+    for pattern in patterns:
+        matcher = port_pattern(pattern)
+        # brackets are bus indices here, not character classes, and a bus name stands for all its bits
+        matched = {name for name in catalogue
+                   if matcher.fullmatch(name) or matcher.fullmatch(re.sub(r"\[\d+\]$", "", name))}
+        if not matched:
+            raise Fault(f"get_ports pattern '{pattern}' matches no engine port")
+        names |= {name for name in matched if direction is None or catalogue[name]["direction"] == direction}
+    return names
+
+
+def value_of(word, variables, catalogue):
+    """A word as (number, value), (ports, names), (mean, clock) or (text, word)."""
+    kind, text, expanded = word
+    if kind == "bare":
+        variable = re.fullmatch(r"\$\{?(\w+)\}?", text)
+        if variable:
+            if variable.group(1) not in variables:
+                raise Fault(f"${variable.group(1)} is used before it is set")
+            value = variables[variable.group(1)]
+            if value[0] == "fault":
+                raise Fault(value[1])
+            return value
+        inner = substitution(text)
+        if inner is not None:
+            called = words_of(inner)
+            if called and called[0][:2] == ("bare", "get_ports"):
+                return "ports", get_ports(inner, catalogue)
+            if len(called) == 2 and called[0][:2] == ("bare", "at_mean_arrival"):
+                return "mean", called[1][1]
+            return "text", text
+    value = literal_number(text)
+    return ("number", value) if value is not None else ("text", text)
+
+
+def delays_of(words, variables, catalogue):
+    """Sides, value and ports of one set_input_delay or set_output_delay."""
+    sides = []
+    reference = None
+    value = None
+    ports = None
+    for word in words[1:]:
+        kind, text, expanded = word
+        if expanded:
+            reference = value_of(word, variables, catalogue)
+            if reference != ("mean", "clk"):
+                raise Fault(f"{{*}}{text} is no [at_mean_arrival clk]")
+        elif kind == "bare" and text in ("-max", "-min"):
+            sides.append(text[1:])
+        elif kind == "bare" and text.startswith("-") and literal_number(text) is None:
+            raise Fault(f"{text} is an option that the budget check does not read")
+        elif value is None:
+            value = value_of(word, variables, catalogue)
+            if value[0] != "number":
+                raise Fault(f"the delay '{text}' is no number")
+        elif ports is None:
+            ports = value_of(word, variables, catalogue)
+            if ports[0] != "ports":
+                raise Fault(f"'{text}' is neither [get_ports ...] nor a variable set by it")
+        else:
+            raise Fault(f"'{text}' follows the ports")
+    if reference is None:
+        raise Fault("the delay does not count from {*}[at_mean_arrival clk]")
+    if value is None or ports is None:
+        raise Fault("a delay and its ports are needed")
+    return sides or ["max", "min"], value[1], ports[1]
+
+
+def read_constraints(path, catalogue):
+    """The -max and -min of every engine port in the order of the file, with the lines that cannot be read."""
+    if not path.is_file():
+        return {}, [f"{path} is missing"]
+    budgets = {}
+    faults = []
+    variables = {}
+    for line_number, command in commands(path.read_text()):
+        where = f"{path.name} line {line_number}"
+        try:
+            words = words_of(command)
+        except Fault as fault:
+            words = None
+            problem = str(fault)
+        if words and words[0][:2] == ("bare", "set") and len(words) == 3 and re.fullmatch(r"\w+", words[1][1]):
+            try:
+                variables[words[1][1]] = value_of(words[2], variables, catalogue)
+            except Fault as fault:
+                variables[words[1][1]] = ("fault", f"{words[1][1]}: {fault}")
+            continue
+        if not any(re.search(rf"\b{name}\b", command) for name in DELAY_COMMANDS):
+            if words is None and re.match(r"set\s+(\w+)", command):
+                name = re.match(r"set\s+(\w+)", command).group(1)
+                variables[name] = ("fault", f"{name}: {problem}")
+            continue
+        try:
+            if words is None:
+                raise Fault(problem)
+            if words[0][0] != "bare" or words[0][1] not in DELAY_COMMANDS:
+                raise Fault(f"{' or '.join(DELAY_COMMANDS)} inside another command")
+            sides, value, ports = delays_of(words, variables, catalogue)
+        except Fault as fault:
+            faults.append(f"{where} cannot be read: {fault}")
+            continue
+        for name in ports:
+            for side in sides:
+                budgets.setdefault(name, {})[side] = value
+    return budgets, faults
+
+
+def interface_budgets(mode, budgets, catalogue, path):
+    found = {}
+    faults = []
+    for group in GROUPS[mode]:
+        names = sorted(name for name, port in catalogue.items() if port["group"] == group)
+        found[group] = {}
+        for side in ("max", "min"):
+            missing = [name for name in names if side not in budgets.get(name, {})]
+            values = sorted({budgets[name][side] for name in names if name not in missing})
+            if missing:
+                shown = ", ".join(missing[:4]) + (" and more" if len(missing) > 4 else "")
+                faults.append(f"{path.name}: {len(missing)} of the {len(names)} ports of {group} have no -{side} "
+                              f"delay ({shown})")
+            elif len(values) != 1:
+                faults.append(f"{path.name}: the ports of {group} carry -{side} delays of "
+                              f"{', '.join(f'{value:g}' for value in values)} ps")
+            else:
+                found[group][side] = values[0]
+    return found, faults
+
+
+def budget_use(results, limits):
+    """Top's part against the engine's budgets at every instance; SS binds for setup, SS and FF for minimum delay."""
+    rows = []
+    faults = []
+    for mode, groups in GROUPS.items():
+        for group in groups:
+            limit = limits.get(mode, {}).get(group, {})
+            row = {"interface": group, "mode": mode, "max_budget": limit.get("max"), "min_budget": limit.get("min"),
+                   "SS_use": {}, "FF_use": {}, "min_margin": {}, "min_corner": {}}
+            for corner in ("SS", "FF"):
+                session = results.get(f"{corner} {mode}")
+                if not session:
+                    continue
+                for engine in ENGINES:
+                    entry = session["groups"][group][engine]
+                    budget = row["max_budget"]
+                    if budget is not None:
+                        part = entry["max"]["part"]
+                        row[f"{corner}_use"][engine] = 100 * part / budget if budget > 0 else None
+                        if corner == "SS" and part > budget:
+                            use = f" ({100 * part / budget:.0f}%)" if budget > 0 else ""
+                            faults.append(f"{mode} {group} at {engine}: the top's part of {part:.1f} ps "
+                                          f"({entry['max']['port']}) is over the setup budget of {budget:g} ps{use}")
+                    budget = row["min_budget"]
+                    if budget is not None:
+                        margin = entry["min"]["part"] - budget
+                        if engine not in row["min_margin"] or margin < row["min_margin"][engine]:
+                            row["min_margin"][engine] = margin
+                            row["min_corner"][engine] = corner
+                        if margin < 0:
+                            faults.append(f"{mode} {group} at {engine}: the top's part at {corner} of "
+                                          f"{entry['min']['part']:.1f} ps ({entry['min']['port']}) is below the "
+                                          f"minimum delay of {budget:g} ps")
+            if row["SS_use"]:
+                row["setup_instance"] = max(row["SS_use"], key=lambda each: row["SS_use"][each] or 0)
+            if row["FF_use"]:
+                row["FF_setup_instance"] = max(row["FF_use"], key=lambda each: row["FF_use"][each] or 0)
+            if row["min_margin"]:
+                row["min_instance"] = min(row["min_margin"], key=lambda each: row["min_margin"][each])
+            rows.append(row)
+    return rows, faults
+
+
 def run(command, script, environment, log):
     line = f"{command} {shlex.quote(str(script))}"
     with open(log, "w") as channel:
@@ -289,6 +585,45 @@ def report(results, rows, setup_share, hold_margin):
     return "\n".join(text)
 
 
+def percent(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def use_lines(rows):
+    lines = []
+    for row in rows:
+        setup = row.get("setup_instance")
+        fast = row.get("FF_setup_instance")
+        low = row.get("min_instance")
+        lines.append([row["interface"], row["mode"], cell(row["max_budget"], 0)]
+                     + [percent(row["SS_use"][engine]) if engine in row["SS_use"] else "failed" for engine in ENGINES]
+                     + [setup or "failed", percent(row["FF_use"][fast]) if fast else "failed",
+                        cell(row["min_budget"], 0)]
+                     + [cell(row["min_margin"].get(engine)) for engine in ENGINES]
+                     + [f"{low} {row['min_corner'][low]}" if low else "failed"])
+    return lines
+
+
+def use_report(rows, faults, paths):
+    lines = use_lines(rows)
+    setup = [line[:11] for line in lines]
+    low = [line[:2] + line[11:] for line in lines]
+    text = ["Engine port budget use", "======================", "",
+            "Each interface of the engine is held to the budgets of its mode's constraints "
+            f"({', '.join(path.name for path in paths.values())}). The setup use is the top's part of the "
+            "latest path through the interface at SS as a share of the -max delay, and the minimum-delay margin is "
+            "the top's part of the earliest path at SS and at FF less the -min delay. Both count from the mean "
+            "clock arrival at the registers of each instance. The check fails when a use exceeds 100% or a margin "
+            "is negative. The use at FF is given for information.", "",
+            rst_table("Setup use at SS (%)", ["interface", "mode", "budget (ps)"] + ENGINES
+                      + ["worst instance", "worst at FF (%)"], setup), "",
+            rst_table("Minimum-delay margin, earlier of SS and FF (ps)", ["interface", "mode", "minimum delay (ps)"]
+                      + ENGINES + ["worst instance"], low), "",
+            "Failures", "--------", ""]
+    text += [f"* {fault}" for fault in faults] or ["None."]
+    return "\n".join(text) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--command", help="layout tool command line without its script, as the make include writes it")
@@ -302,6 +637,9 @@ def main():
     parser.add_argument("--hold-margin", type=float, default=20.0, help="hold margin in ps")
     parser.add_argument("--settings", type=Path, help="Tcl file of the timer's own settings, from the tool layer")
     parser.add_argument("--no-run", action="store_true", help="only check and summarize the sessions in --out")
+    parser.add_argument("--func-sdc", type=Path, default=CONSTRAINTS["func"], help="engine constraints of func mode")
+    parser.add_argument("--shift-sdc", type=Path, default=CONSTRAINTS["shift"],
+                        help="engine constraints of shift mode")
     arguments = parser.parse_args()
 
     out = arguments.out.resolve()
@@ -351,6 +689,7 @@ def main():
 
     results = {}
     faults = []
+    catalogue = {"clk": {"group": None, "direction": "input"}}
     for corner, mode in SESSIONS:
         name = f"{corner} {mode}"
         if name in failed:
@@ -358,6 +697,8 @@ def main():
             continue
         try:
             session = read_session(out / f"{corner}_{mode}", corner, mode)
+            for (engine, port), figures in session["ports"].items():
+                catalogue[port] = {"group": figures["group"], "direction": figures["direction"]}
             results[name] = {"period": session["period"], "uncertainty": session["uncertainty"],
                              "groups": worst_by_group(session, mode), "insertion": insertion(session),
                              "gates": session["gates"]}
@@ -373,6 +714,24 @@ def main():
                 faults.append(f"{name}: {engine}'s own tree takes {figures['inside_max']:.1f} ps, "
                               f"over the engine's share of {ENGINE_INSERTION_SHARE:.0f} ps")
 
+    # budgets of the engine's constraints, each mode against its own file
+    paths = {"func": arguments.func_sdc.resolve(), "shift": arguments.shift_sdc.resolve()}
+    limits = {}
+    read_modes = {mode for mode, groups in GROUPS.items()
+                  if any(port["group"] in groups for port in catalogue.values())}
+    if read_modes != set(GROUPS):
+        faults.append(f"budgets unchecked: no session of the {' or '.join(sorted(set(GROUPS) - read_modes))} mode "
+                      "was read, and the constraints name ports of both")
+    else:
+        for mode, path in paths.items():
+            budgets, problems = read_constraints(path, catalogue)
+            faults += problems
+            if path.is_file():
+                limits[mode], problems = interface_budgets(mode, budgets, catalogue, path)
+                faults += problems
+    uses, problems = budget_use(results, limits)
+    faults += problems
+
     rows = proposal(results, arguments.setup_share, arguments.hold_margin)
     lines = [["interface", "mode", "dir", "SS inst", "setup", "budget", "engine", "FF inst", "hold", "SS inst",
               "hold", "budget"]]
@@ -381,13 +740,25 @@ def main():
     for line in lines:
         print("  ".join(field.ljust(width) for field, width in zip(line, widths)).rstrip())
 
+    lines = [["interface", "mode", "max"] + [engine[-4:] for engine in ENGINES] + ["worst", "FF use", "min"]
+             + [engine[-4:] for engine in ENGINES] + ["worst"]]
+    lines += use_lines(uses)
+    widths = [max(len(line[column]) for line in lines) for column in range(len(lines[0]))]
+    print("\nsetup use at SS (%) and minimum-delay margin (ps)")
+    for line in lines:
+        print("  ".join(field.ljust(width) for field, width in zip(line, widths)).rstrip())
+
     (out / "budgets.json").write_text(json.dumps(
         {"sessions": results, "budgets": rows, "setup_share": arguments.setup_share,
-         "hold_margin_ps": arguments.hold_margin, "faults": faults}, indent=2) + "\n")
+         "hold_margin_ps": arguments.hold_margin, "constraints": {mode: str(path) for mode, path in paths.items()},
+         "limits": limits, "use": uses, "faults": faults}, indent=2) + "\n")
     (out / "budgets.rst").write_text(report(results, rows, arguments.setup_share, arguments.hold_margin))
+    (out / "budget_use.rst").write_text(use_report(uses, faults, paths))
 
     for fault in faults:
         print(f"port budgets: {fault}", file=sys.stderr)
+    sys.stderr.flush()
+    print(f"PORT BUDGETS FAIL: {len(faults)} items" if faults else "PORT BUDGETS PASS")
     return 1 if faults else 0
 
 
