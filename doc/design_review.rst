@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Each row below gives the failing case,
 its severity, the fix that the plan and the specification now carry, and the
 test or run that covers it. A second set of cases (S1 to S6) came from a
-later reading of the plan, and R19 from the derivation of the south link's
-load in the specification.
+later reading of the plan, R19 from the derivation of the south link's
+load in the specification, and L1 from the port budgets of the placed
+design.
 
 Test names are runs of the testbenches (``engine:NAME`` for
 ``psel_engine_tb``, ``top:NAME`` for ``psel_top_tb``). Runs of the flow are
@@ -186,3 +187,20 @@ recorded in runs/.
        words that a reset right behind a load loses are specified.
      - ``top:tables``, ``top:reset_core``, ``top:reset_min`` (core resets 0
        to 4 edges after a load's last word)
+   * - L1
+     - The collector captured each engine lane's valid behind its
+       synchronous reset and used it as the enable of the lane's data
+       registers, so that it fanned out to eight clock gates and the valid
+       register. At u_eng1 the top's part of the literal lane's path was
+       404.5 ps against a budget of 395 ps.
+     - serious
+     - The lane's valid and data are captured in plain registers on the
+       engine's pins, and the reset masks the valid after its register
+       (``c0_live``). The clock gates of the data registers are placed with
+       the port registers beside the engine. Latency and credits are
+       unchanged.
+     - ``make budgets``, which fails on the release 1.0 layouts and holds
+       every interface to its budget at all six instances. The reset mask is
+       not covered: with it removed by hand, the top's 16 runs still pass,
+       because the engines' own outputs are low two edges into any reset of
+       the specified length.

@@ -79,18 +79,29 @@ module psel_collect
   endfunction
 
   // engine-side registers (C0)
+  // Each lane's valid is captured in a plain register with no logic ahead of it, so that it sits beside its
+  // engine. The reset applies after the register: c0_live holds the reset as sampled on the same edge, so
+  // c0_valid is the lane's valid of the previous cycle outside reset, as a register with a synchronous
+  // reset would give.
+  logic [LANES-1:0]              c0_seen;
+  logic                          c0_live;
   logic [LANES-1:0]              c0_valid;
   logic [LANES-1:0][BODY_W-1:0]  c0_data;
 
   always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      c0_seen[2*e] <= cout_cmd_valid[e];
+      c0_seen[2*e+1] <= cout_lit_valid[e];
+    end
+    c0_live <= rst_n;
+  end
+
+  assign c0_valid = c0_seen & {LANES{c0_live}};
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c0_valid <= '0;
       intake_credit <= '0;
     end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        c0_valid[2*e] <= cout_cmd_valid[e];
-        c0_valid[2*e+1] <= cout_lit_valid[e];
-      end
       intake_credit <= cin_credit;
     end
   end

@@ -10,8 +10,10 @@ set port_depth 6.0
 
 proc is_register {inst} { regexp {^SDF} [[$inst getMaster] getName] }
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+proc is_clock_gate {inst} { regexp {^ICG} [[$inst getMaster] getName] }
 
-# registers of an engine's ports: each sits on the pin's net, or behind a repeater or two
+# registers of an engine's ports: each sits on the pin's net, or behind a repeater or two. A clock gate whose
+# enable is an engine's output belongs there too: it gates the registers that capture that output's data.
 proc port_registers {engine} {
     set found {}
     foreach term [$engine getITerms] {
@@ -27,6 +29,9 @@ proc port_registers {engine} {
                     set facing [expr {[$term isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]}]
                     if {!$facing} continue
                     if {[is_register $inst]} {
+                        lappend found $inst
+                    } elseif {[$term isOutputSignal] && [is_clock_gate $inst] && [$other getMTerm] ne "NULL"
+                              && [[$other getMTerm] getName] eq "ENA"} {
                         lappend found $inst
                     } elseif {[is_repeater $inst]} {
                         lappend found $inst
