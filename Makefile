@@ -93,7 +93,23 @@ $(ENGINE_VIEWS) &: $(ENGINE)/views.inputs
 	$(call run_stage,$(ENGINE),psel_engine,timing_model,VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) VIEW_CORNER=TT,timing_model_TT)
 	$(call run_stage,$(ENGINE),psel_engine,timing_model,VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) VIEW_CORNER=FF,timing_model_FF)
 
-views-engine: $(ENGINE_VIEWS)
+# budget views of the engine for the top's layout flow: the real views with every port arc moved onto the
+# engine's part of its budget, from the port slacks of the engine alone, one session a corner
+ENGINE_BUDGET_VIEWS := $(foreach corner,SS FF,$(ENGINE)/views/psel_engine_budget_$(corner).lib)
+
+$(ENGINE)/budget_views.inputs: $(ENGINE_VIEWS) FORCE
+	@$(STAMP) $@ flow/common.tcl flow/psel_engine/port_slack.tcl flow/scripts/budget_view.py $(ENGINE_VIEWS) \
+		$(ENGINE)/views/psel_engine.view.sdc $(ENGINE)/$(ENGINE_VIEW_SOURCE).odb --text "$(TOOL_VERSIONS) $(ENGINE_VIEW_SOURCE)"
+
+$(ENGINE_BUDGET_VIEWS) &: $(ENGINE)/budget_views.inputs
+	$(call run_stage,$(ENGINE),psel_engine,port_slack,VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) VIEW_CORNER=SS SLACK_TABLE=$(ENGINE)/views/port_slack_SS.tsv,port_slack_SS)
+	$(call run_stage,$(ENGINE),psel_engine,port_slack,VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) VIEW_CORNER=FF SLACK_TABLE=$(ENGINE)/views/port_slack_FF.tsv,port_slack_FF)
+	$(PYTHON) flow/scripts/budget_view.py $(ENGINE)/views/psel_engine_SS.lib $(ENGINE)/views/port_slack_SS.tsv \
+		$(ENGINE)/views/psel_engine_budget_SS.lib --corner SS --role setup
+	$(PYTHON) flow/scripts/budget_view.py $(ENGINE)/views/psel_engine_FF.lib $(ENGINE)/views/port_slack_FF.tsv \
+		$(ENGINE)/views/psel_engine_budget_FF.lib --corner FF --role hold
+
+views-engine: $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEWS)
 final-engine: $(ENGINE)/final.odb $(ENGINE_VIEWS)
 
 # layout picture
@@ -126,8 +142,9 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 synth-top: $(TOP)/synth.v
 
 # top floorplan, grid, scan flops and placement
-$(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE_VIEWS) FORCE
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEWS) FORCE
 	@$(STAMP) $@ flow/common.tcl flow/psel_top/floorplan.tcl flow/psel_top/settings.tcl $< $(ENGINE_VIEWS) \
+		$(ENGINE_BUDGET_VIEWS) \
 		$(wildcard flow/scripts/top_*.py) \
 		--text "$(TOOL_VERSIONS)"
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs

@@ -522,6 +522,25 @@ its worst instance with 10% of the 650 ps limit over it, and the engine has
 the remaining 400 ps. ``make budgets`` fails when either share is exceeded at
 any corner.
 
+``make budgets`` also holds the design to the budgets in the engine's port
+constraints. It fails where the top's part at any instance exceeds the setup
+budget at SS, or lies below the minimum delay at SS or FF.
+
+The top's layout flow closes on what the budgets leave it, since the engine's
+real views would let the top's part of a boundary path grow until flat slack
+runs out. It times the engines from budget views. Each is the engine's own
+view of the corner, with every port arc moved by the engine's slack at that
+port, so that the engine's part of the path is exactly its part of the budget.
+The slacks come from the routed engine alone at the same corner, timed with
+the constraints that its views are written from. The SS view moves the clock
+to output arcs by the setup slack and the FF view by the hold slack, and both
+move the setup and hold arcs of the inputs. Placement, every repair and the
+ECO then see a boundary path fail exactly where it uses more than its
+budget, and the top has no constraints of its own on these paths. Hold of
+the engine outputs at SS is not held to the budget in the flow, because the
+SS view carries the setup budget on those arcs. ``make budgets`` checks it.
+Sign-off and flat timing read the real views.
+
 Scan
 ----
 

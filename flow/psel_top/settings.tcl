@@ -14,11 +14,16 @@ proc read_libraries {} {
     read_lef $::engine_lef
 }
 
+# The flow times the engines from their budget views at SS and FF, so that placement, repair and the ECO close
+# the top on what the port budgets leave it. The SS view carries the setup budgets and the FF view the minimum
+# delays. Sign-off and flat timing read the real views.
 proc read_timing {{corner_list {SS FF}}} {
     define_corners {*}$corner_list
     foreach corner $corner_list {
         foreach file $::cell_libs($corner) { read_liberty -corner $corner $file }
-        read_liberty -corner $corner [file join $::engine_views ${::engine_master}_$corner.lib]
+        set view ${::engine_master}_$corner.lib
+        if {$corner in {SS FF}} { set view ${::engine_master}_budget_$corner.lib }
+        read_liberty -corner $corner [file join $::engine_views $view]
     }
 }
 
