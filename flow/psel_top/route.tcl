@@ -14,9 +14,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the global routes
+# Hold is repaired on the placement estimate: the global routes put the top's clock up to 130 ps late at the fast
+# corner, against the placement estimate and the extracted wires, and hold repair on them padded thousands of
+# paths that meet hold once routed.
 global_route -start_incremental
 repair_design
 repair_timing -setup
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
