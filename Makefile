@@ -1,5 +1,8 @@
 BUILD ?= build
 THREADS ?= 4
+# Layouts repeat exactly only at a fixed thread count, so each level is built at its own.
+ENGINE_THREADS := 8
+TOP_THREADS := 6
 PYTHON ?= python3
 
 SHELL := bash
@@ -28,9 +31,11 @@ cases:
 
 # a stage runs its script with the level's folder and keeps its log there
 # $(1) level folder, $(2) level, $(3) stage, $(4) further environment, $(5) log name
+level_threads = $(if $(filter psel_engine,$(1)),$(ENGINE_THREADS),$(TOP_THREADS))
 define run_stage
 	@echo "$(2): $(3) $(4)"
-	@$(call pnr_run,$(1),flow/$(2)/$(3).tcl,$(4)) > $(1)/$(or $(5),$(3)).log 2>&1 || { tail -40 $(1)/$(or $(5),$(3)).log; exit 1; }
+	@$(foreach THREADS,$(call level_threads,$(2)),$(call pnr_run,$(1),flow/$(2)/$(3).tcl,$(4))) \
+		> $(1)/$(or $(5),$(3)).log 2>&1 || { tail -40 $(1)/$(or $(5),$(3)).log; exit 1; }
 endef
 
 # $(1) level folder, $(2) level, $(3) stage, $(4) previous stage, $(5) further inputs
@@ -52,7 +57,7 @@ $(ENGINE)/synth.inputs: $(ENGINE)/files.f FORCE
 
 $(ENGINE)/synth.v: $(ENGINE)/synth.inputs
 	@echo "psel_engine: synthesis"
-	@$(call synth_run,psel_engine,$(ENGINE)/files.f,constraints/psel_engine.func.sdc,$(ENGINE)) \
+	@$(foreach THREADS,$(ENGINE_THREADS),$(call synth_run,psel_engine,$(ENGINE)/files.f,constraints/psel_engine.func.sdc,$(ENGINE))) \
 		> $(ENGINE)/synth.log 2>&1 || { tail -40 $(ENGINE)/synth.log; exit 1; }
 	@$(call synth_summary,$(ENGINE)/synth.log)
 
@@ -135,7 +140,7 @@ $(TOP)/synth.inputs: $(TOP)/files.f $(ENGINE)/views/psel_engine_SS.lib FORCE
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	@echo "psel_top: synthesis"
-	@$(call synth_run,psel_top,$(TOP)/files.f,constraints/psel_top.func.sdc,$(TOP)) \
+	@$(foreach THREADS,$(TOP_THREADS),$(call synth_run,psel_top,$(TOP)/files.f,constraints/psel_top.func.sdc,$(TOP))) \
 		> $(TOP)/synth.log 2>&1 || { tail -40 $(TOP)/synth.log; exit 1; }
 	@$(call synth_summary,$(TOP)/synth.log)
 
