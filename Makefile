@@ -279,9 +279,12 @@ xprop: $(ENGINE)/synth.v $(TOP)/synth.v
 # views, netlists, extraction and constraints of both routed levels for chip integration, with their manifest
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
+# The top's timing views are compared port by port with flat timing of the hand-off's own netlists and parasitics.
 handoff: final-engine final-top
-	$(PYTHON) flow/scripts/handoff.py --command '$(call pnr_run,$(HANDOFF),)' \
-		--engine $(ENGINE) --top $(TOP) --out $(HANDOFF)
+	$(PYTHON) flow/scripts/handoff.py --command '$(foreach THREADS,1,$(call pnr_run,$(HANDOFF),))' --jobs $(THREADS) \
+		$(if $(PNR_TIMER_SETTINGS),--settings $(PNR_TIMER_SETTINGS)) --engine $(ENGINE) --top $(TOP) --out $(HANDOFF)
+	$(PYTHON) flow/scripts/compare_views.py --command '$(foreach THREADS,1,$(call pnr_run,$(HANDOFF),))' --jobs $(THREADS) \
+		$(if $(PNR_TIMER_SETTINGS),--settings $(PNR_TIMER_SETTINGS)) --handoff $(HANDOFF) --out $(BUILD)/view_check
 
 # placement of each level, cells colored by unit and no wires
 PLACEMENT_STAGE ?= final

@@ -4,11 +4,13 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import shlex
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 import klayout.db as db
@@ -36,6 +38,7 @@ def views(level, level_dir):
                    for corner in CORNERS]
     else:
         listed.append((f"{level}.lef", "lef", None))
+        listed += [(f"{level}_{corner}.lib", "liberty", None) for corner in CORNERS]
     listed.append((f"{level}.v", "netlist", level_dir / "final.v"))
     listed.append((SPEF_NAME.format(level=level), "spef", None))
     listed += [(f"{level}.{mode}.sdc", "sdc", constraints / f"{level}.{mode}.sdc") for mode in MODES]
@@ -70,6 +73,8 @@ def check_view(path, kind, level):
         text = path.read_text()
         if not re.search(rf'^\s*cell\s*\(\s*"?{level}"?\s*\)', text, re.M) or not text.rstrip().endswith("}"):
             return f"{path.name} holds no whole cell {level}"
+        if not re.search(rf'^\s*library\s*\(\s*"?{path.stem}"?\s*\)', start, re.M):
+            return f"{path.name} does not name its library {path.stem}"
     elif kind == "netlist":
         if not re.search(rf"^module {level}\b", start, re.M) or "endmodule" not in end:
             return f"{path.name} holds no whole module {level}"
@@ -118,16 +123,41 @@ def git(*arguments):
     return result.stdout
 
 
-def run_layout(command, environment, log):
-    line = " ".join(f"{name}={shlex.quote(str(value))}" for name, value in environment.items())
-    line += f" {command} {shlex.quote(str(SCRIPTS / 'handoff.tcl'))}"
-    with open(log, "w") as channel:
-        result = subprocess.run(line, shell=True, executable="/bin/bash", cwd=REPOSITORY,
-                                stdout=channel, stderr=subprocess.STDOUT)
-    text = log.read_text()
-    if result.returncode != 0:
-        raise Fault(f"the layout session failed, see {log}:\n" + "\n".join(text.splitlines()[-15:]))
-    found = re.search(r"^handoff: rules (\S+) models (\S+)$", text, re.M)
+def start(command, script, environment, log):
+    line = f"{command} {shlex.quote(str(script))}"
+    channel = open(log, "w")
+    process = subprocess.Popen(line, shell=True, executable="/bin/bash", cwd=REPOSITORY,
+                               env={**os.environ, **{name: str(value) for name, value in environment.items()}},
+                               stdout=channel, stderr=subprocess.STDOUT)
+    return process, channel
+
+
+def run_all(sessions, width):
+    """Runs (name, command, script, environment, log) width at a time; gives {name: (status, seconds)}."""
+    waiting, running, done = list(sessions), {}, {}
+    while waiting or running:
+        while waiting and len(running) < width:
+            name, command, script, environment, log = waiting.pop(0)
+            print(f"handoff: {name}", flush=True)
+            running[name] = (*start(command, script, environment, log), time.monotonic())
+        for name, (process, channel, begun) in list(running.items()):
+            if process.poll() is not None:
+                channel.close()
+                done[name] = (process.returncode, time.monotonic() - begun)
+                del running[name]
+        time.sleep(0.5)
+    return done
+
+
+def session_fault(name, status, log):
+    if status == 0:
+        return None
+    lines = log.read_text(errors="replace").splitlines() if log.is_file() else []
+    return f"{name} exited with {status}, see {log}:\n" + "\n".join(lines[-15:])
+
+
+def extraction_of(log):
+    found = re.search(r"^handoff: rules (\S+) models (\S+)$", log.read_text(errors="replace"), re.M)
     if not found:
         raise Fault(f"{log.name} names no extraction rules")
     return {"rules": found.group(1), "models": found.group(2).split(",")}
@@ -141,24 +171,44 @@ def build(arguments):
                 "uncommitted": [line[3:] for line in git("status", "--porcelain").splitlines()],
                 "levels": {}}
 
+    listed = {}
     for level, level_dir in levels.items():
         folder = out / level
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
-
-        listed = views(level, level_dir)
-        for name, kind, source in listed:
+        listed[level] = views(level, level_dir)
+        for name, kind, source in listed[level]:
             if source is None:
                 continue
             if not source.is_file():
                 raise Fault(f"{level}: {source} is missing")
             shutil.copyfile(source, folder / name)
 
-        environment = {"LEVEL_DIR": level_dir.resolve(), "SPEF": (folder / SPEF_NAME.format(level=level)).resolve()}
+    # Extraction of each level, and the top's timing views from the engine's views as handed on, one corner a
+    # session. The sessions are independent, so they run side by side up to --jobs.
+    sessions = []
+    for level, level_dir in levels.items():
+        environment = {"LEVEL_DIR": level_dir.resolve(),
+                       "SPEF": (out / level / SPEF_NAME.format(level=level)).resolve()}
         if level == TOP:
-            environment["ABSTRACT"] = (folder / f"{level}.lef").resolve()
-        extraction = run_layout(arguments.command, environment, out / f"{level}.log")
+            environment["ABSTRACT"] = (out / level / f"{level}.lef").resolve()
+        sessions.append((f"{level} extraction", arguments.command, SCRIPTS / "handoff.tcl", environment,
+                         out / f"{level}.log"))
+    for corner in CORNERS:
+        environment = {"LEVEL_DIR": levels[TOP].resolve(), "ENGINE_VIEWS": (out / ENGINE).resolve(),
+                       "VIEW_DIR": (out / TOP).resolve(), "VIEW_CORNER": corner,
+                       "TIMER_SETTINGS": arguments.settings.resolve() if arguments.settings else ""}
+        sessions.append((f"{TOP} {corner} view", arguments.command, REPOSITORY / "flow" / TOP / "timing_model.tcl",
+                         environment, out / f"{TOP}_{corner}.log"))
+    done = run_all(sessions, arguments.jobs)
+    faults = [session_fault(name, done[name][0], log) for name, _, _, _, log in sessions]
+    faults = [fault for fault in faults if fault]
+    if faults:
+        raise Fault("\n".join(faults))
+
+    for level, level_dir in levels.items():
+        extraction = extraction_of(out / f"{level}.log")
         if len(extraction["models"]) != 1:
             raise Fault(f"{level}: {len(extraction['models'])} RC models extracted into one SPEF")
 
@@ -171,8 +221,10 @@ def build(arguments):
                 "note": (f"The platform's extraction rules hold one RC model (model {extraction['models'][0]}), "
                          f"so {SPEF_NAME.format(level=level)} serves the SS, TT and FF timing corners alike."),
             },
-            "files": [{"file": f"{level}/{name}", "view": kind} for name, kind, _ in listed],
+            "files": [{"file": f"{level}/{name}", "view": kind} for name, kind, _ in listed[level]],
         }
+    manifest["levels"][TOP]["timer_settings"] = str(arguments.settings) if arguments.settings else None
+    print("run time (s): " + ", ".join(f"{name} {took:.1f}" for name, (_, took) in done.items()))
 
     check(out, manifest, write=True)
 
@@ -213,6 +265,8 @@ def main():
     parser.add_argument("--command", help="layout tool command line without its script, as the make include writes it")
     parser.add_argument("--engine", help="the engine's build folder")
     parser.add_argument("--top", help="the top's build folder")
+    parser.add_argument("--jobs", type=int, default=1, help="layout sessions side by side (default 1)")
+    parser.add_argument("--settings", type=Path, help="timer settings of the top's timing view sessions")
     parser.add_argument("--check", action="store_true", help="check a written hand-off folder against its manifest")
     arguments = parser.parse_args()
 
@@ -225,6 +279,10 @@ def main():
         else:
             if not (arguments.command and arguments.engine and arguments.top):
                 parser.error("--command, --engine and --top are needed unless --check is given")
+            if arguments.jobs < 1:
+                parser.error("--jobs must be 1 or more")
+            if arguments.settings and not arguments.settings.is_file():
+                parser.error(f"the timer settings {arguments.settings} are missing")
             build(arguments)
     except Fault as fault:
         print(f"HANDOFF FAIL: {fault}", file=sys.stderr)
