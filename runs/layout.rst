@@ -658,3 +658,123 @@ against 88.1 mW by default activity), but the flat ``clk`` skew rose from
 104.1 to 117.5 ps against the 120 ps limit (a 40 ps lead gave 133.8 ps), and
 the dispatcher's critical path scattered to +0.14 ps in the flow. The
 locked minimum delays of 0 were kept throughout.
+
+R8: the top closed on the port budgets
+--------------------------------------
+
+The budget check, once it compared the measured parts with the engine's
+constraints, failed on the release 1.0 layouts on one item::
+
+    port budgets: func cout_lit at u_eng1: the top's part of 404.5 ps (cout_lit_valid) is over the setup budget of 395 ps (102%)
+    PORT BUDGETS FAIL: 1 items
+
+The path at SS ran from ``u_eng1/u_cmdbuild.lit_valid`` through the engine's
+output buffer and five slew buffers to an AND gate and the collector's
+``c0_valid[3]``, 350 ps of the top. The lane's valid was both the input of a
+register behind the synchronous reset and the enable of the eight clock
+gates of the lane's data registers, so the engine pin drove nine loads that
+the placer spread over the spine. The placement script found only plain
+registers on an engine pin's net for the port region, so neither the valid
+register nor the clock gates were placed beside the engine.
+
+Three causes were fixed, each in its own commit. The collector now captures
+the valid in a plain register and masks it after the register (0dbe13a),
+and the clock gates whose enable is an engine output join the port region.
+The flow times the engines from budget views (78f73ee), so that a boundary
+path fails in placement, repair and the ECO exactly where it uses more than
+its budget. With the budget views the routing stage's hold repair on the
+global routes took 5,512 buffers, 1,697 of them on engine outputs into the
+collector, which met hold by 75 ps once routed. The global routes put the
+top's clock to the lane registers at 309 ps at FF, where the placement
+estimate and the extracted wires give 177 ps, so hold is now repaired on the
+placement estimate in that stage (8952353). An ECO that repaired hold on
+extracted wires wherever it was within 10 ps was tried instead and not
+taken: it added 3,185 buffers for 107 endpoints and left setup at +2.1 ps.
+
+Each build below is the top on the unchanged engine, at six threads, with
+the flow's own slacks on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - setup (ps)
+     - hold (ps)
+     - hold buffers
+     - worst setup use
+   * - B1
+     - plain lane registers, clock gates in the port region, real views
+     - +19.4
+     - +9.9
+     - 5,341
+     - 86.3% (``cin``, u_eng0)
+   * - B2
+     - B1 with budget views
+     - +24.2
+     - +9.7
+     - 10,866
+     - 81.8% (``cin_credit``, u_eng2)
+   * - B3
+     - B2 without hold repair in the routing stage
+     - +28.7
+     - +2.5
+     - 5,354
+     - 77.8% (``cin``, u_eng2)
+   * - B4
+     - B3 with the ECO repairing hold within 10 ps (not taken)
+     - +2.1
+     - +10.4
+     - 8,539
+     - not measured
+   * - B5 (R8)
+     - B2 with hold repaired on the placement estimate in the routing stage
+     - +29.0
+     - +6.9
+     - 5,476
+     - 76.0% (``cin``, u_eng0)
+
+B5 is R8, built from 9af5415. Its sign-off slack check gives setup +33.6 ps
+and hold +5.9 ps, and flat timing +16.4 ps setup (inside the engines, as
+before) and +6.9 ps hold (a scan path at the top at FF). Of its 5,476 hold
+buffers, 4,728 are on input port paths, 571 on scan shift paths and none on
+the engine outputs.
+
+.. list-table:: Release 1.0 against R8
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (R6)
+     - R8
+   * - top's part of ``cout_lit`` at u_eng1, SS
+     - 404.5 ps, 102.4%
+     - 200.5 ps, 50.8%
+   * - worst setup use, any interface and instance
+     - 102.4% (``cout_lit``, u_eng1)
+     - 78.9% (``scan_in``, u_eng1)
+   * - least minimum-delay margin
+     - 16.2 ps (``cout_lit``, u_eng0, SS)
+     - 7.8 ps (``cout_cmd``, u_eng2, SS)
+   * - top setup, sign-off slack check
+     - +18.3 ps
+     - +33.6 ps
+   * - top hold, sign-off slack check
+     - +10.4 ps
+     - +5.9 ps
+   * - flat setup, worst of both levels
+     - +10.9 ps
+     - +16.4 ps
+   * - flat hold, worst of both levels
+     - +10.5 ps
+     - +6.9 ps
+   * - top hold buffers
+     - 5,690
+     - 5,476
+   * - top cell area (sign-off placement check)
+     - 10,505 um2
+     - 10,428 um2
+
+The least minimum-delay margin is on an engine output at SS, where the flow
+times the outputs with the setup budget and so does not hold them to the
+minimum delay. The budget check covers it. runs/budget_use.rst has the use
+of every interface at every instance.
