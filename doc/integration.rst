@@ -38,7 +38,8 @@ against its manifest.
      - ``psel_top.lef``, written from the routed top
    * - timing views
      - ``psel_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - none
+     - ``psel_top_SS.lib``, ``_TT.lib``, ``_FF.lib``, with the engines from
+       their views
    * - netlist
      - ``psel_engine.v``
      - ``psel_top.v``, with the engines as instances of ``psel_engine``
@@ -53,12 +54,18 @@ The kit's extraction rules hold a single RC model, so each level has one
 SPEF, and that SPEF serves the SS, TT and FF timing corners alike. The
 manifest records this with the rules file. The SRAMs have no layout in the
 kit, so both GDS files hold them as empty boxes with their pins. The
-constraints read the sign-off command's SDC helpers (``at_mean_arrival``),
+constraints read the sign-off command's SDC helper (``at_mean_arrival``),
 which a receiving flow must provide or replace with the clock latency that
-they stand for (see `Port timing`_). The top has no timing view of its own.
-It is timed from its netlist and SPEF with each engine from the engine's
-views, or flat with the engine's netlist and SPEF on each instance, as the
-flat timing of *Layout runs* does.
+it stands for (see `Port timing`_).
+
+The top's timing views are written from the routed top with the engines'
+views, one session a corner, from the functional constraints without port
+drivers. ``make handoff`` compares every port arc of them with flat timing
+of the hand-off's own netlists and parasitics (input setup and hold, and
+clock to output at two load points), and fails outside 3 ps or 0.3% of the
+flat figure, whichever is larger. The views carry no exceptions that name
+an end point, so the clock to output arcs of ``scan_out`` stand in them,
+although functional setup to those ports is a false path.
 
 Floorplan
 ---------
