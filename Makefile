@@ -280,9 +280,13 @@ xprop: $(ENGINE)/synth.v $(TOP)/synth.v
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 # The top's timing views are compared port by port with flat timing of the hand-off's own netlists and parasitics.
+# The constraints that stand alone are written and timed by OpenROAD's timer from the DEF: the layout tool counts an
+# output delay against a reference pin with clock pessimism removal, which the sign-off's timer does not.
+OPEN_TIMER := openroad -no_splash -no_init -threads 1 -exit
 handoff: final-engine final-top
 	$(PYTHON) flow/scripts/handoff.py --command '$(foreach THREADS,1,$(call pnr_run,$(HANDOFF),))' --jobs $(THREADS) \
-		$(if $(PNR_TIMER_SETTINGS),--settings $(PNR_TIMER_SETTINGS)) --engine $(ENGINE) --top $(TOP) --out $(HANDOFF)
+		$(if $(PNR_TIMER_SETTINGS),--settings $(PNR_TIMER_SETTINGS)) --engine $(ENGINE) --top $(TOP) --out $(HANDOFF) \
+		--standalone $(BUILD)/standalone_sdc --standalone-command '$(OPEN_TIMER)'
 	$(PYTHON) flow/scripts/compare_views.py --command '$(foreach THREADS,1,$(call pnr_run,$(HANDOFF),))' --jobs $(THREADS) \
 		$(if $(PNR_TIMER_SETTINGS),--settings $(PNR_TIMER_SETTINGS)) --handoff $(HANDOFF) --out $(BUILD)/view_check
 

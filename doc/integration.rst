@@ -49,14 +49,27 @@ against its manifest.
    * - constraints
      - ``psel_engine.func.sdc``, ``psel_engine.shift.sdc``
      - ``psel_top.func.sdc``, ``psel_top.shift.sdc``
+   * - constraints that stand alone
+     - ``psel_engine.MODE.CORNER.sdc``, six files
+     - ``psel_top.MODE.CORNER.sdc``, six files
 
 The kit's extraction rules hold a single RC model, so each level has one
 SPEF, and that SPEF serves the SS, TT and FF timing corners alike. The
 manifest records this with the rules file. The SRAMs have no layout in the
 kit, so both GDS files hold them as empty boxes with their pins. The
-constraints read the sign-off command's SDC helper (``at_mean_arrival``),
-which a receiving flow must provide or replace with the clock latency that
-it stands for (see `Port timing`_).
+constraints as committed read the sign-off command's SDC helper
+(``at_mean_arrival``), which counts every port delay from the mean clock
+arrival at the block's registers (see `Port timing`_). The hand-off also
+holds, for each mode and corner, constraints that read in any timer without
+that helper. They are generated from the routed layout and the hand-off's
+SPEF, with each port delay resolved against the clock latency of its
+reference register (the late latency for ``-max``, the early one for
+``-min``), and say so in their first lines. ``make handoff`` times each
+level in ``func`` at SS with the committed and with the generated file on
+the same layout and parasitics, in a session without the helper, and fails
+where any slack at an endpoint or a port differs by more than 0.01 ps. The
+other modes and corners are written the same way and are not compared by
+``make handoff``.
 
 The top's timing views are written from the routed top with the engines'
 views, one session a corner, from the functional constraints without port

@@ -28,7 +28,7 @@ class Fault(Exception):
     pass
 
 
-def views(level, level_dir):
+def views(level, level_dir, standalone=None):
     """(file name, kind, source) of every view that a level hands on; a source of None is written here."""
     constraints = REPOSITORY / "constraints"
     listed = [(f"{level}.gds", "gds", level_dir / "final.gds")]
@@ -42,6 +42,9 @@ def views(level, level_dir):
     listed.append((f"{level}.v", "netlist", level_dir / "final.v"))
     listed.append((SPEF_NAME.format(level=level), "spef", None))
     listed += [(f"{level}.{mode}.sdc", "sdc", constraints / f"{level}.{mode}.sdc") for mode in MODES]
+    # constraints that read without the sign-off helper, one file a mode and corner, written here
+    if standalone:
+        listed += [(f"{level}.{mode}.{corner}.sdc", "sdc", None) for mode in MODES for corner in CORNERS]
     return listed
 
 
@@ -163,6 +166,28 @@ def extraction_of(log):
     return {"rules": found.group(1), "models": found.group(2).split(",")}
 
 
+def write_standalone(arguments, levels, out):
+    """Constraints with their port delays resolved on the hand-off's own parasitics, timed against the committed."""
+    work = arguments.standalone
+    spefs = [f"--spef={level}={(out / level / SPEF_NAME.format(level=level)).resolve()}" for level in levels]
+    common = ["--command", arguments.standalone_command, "--def", "--engine", str(levels[ENGINE]),
+              "--top", str(levels[TOP]), "--jobs", str(arguments.jobs), *spefs]
+    steps = [("standalone_sdc.py", ["--out", str(work), "--work", str(work / "work")]),
+             ("compare_sdc.py", ["--sdc", str(work), "--out", str(work / "check")])]
+    for script, options in steps:
+        result = subprocess.run([sys.executable, str(SCRIPTS / script), *common, *options], cwd=REPOSITORY)
+        if result.returncode != 0:
+            raise Fault(f"{script} exited with {result.returncode}")
+    for level in levels:
+        for mode in MODES:
+            for corner in CORNERS:
+                name = f"{level}.{mode}.{corner}.sdc"
+                source = work / level / name
+                if not source.is_file():
+                    raise Fault(f"{level}: {source} is missing")
+                shutil.copyfile(source, out / level / name)
+
+
 def build(arguments):
     out = Path(arguments.out)
     (out / "manifest.json").unlink(missing_ok=True)
@@ -177,7 +202,7 @@ def build(arguments):
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
-        listed[level] = views(level, level_dir)
+        listed[level] = views(level, level_dir, arguments.standalone is not None)
         for name, kind, source in listed[level]:
             if source is None:
                 continue
@@ -206,6 +231,9 @@ def build(arguments):
     faults = [fault for fault in faults if fault]
     if faults:
         raise Fault("\n".join(faults))
+
+    if arguments.standalone:
+        write_standalone(arguments, levels, out)
 
     for level, level_dir in levels.items():
         extraction = extraction_of(out / f"{level}.log")
@@ -267,6 +295,10 @@ def main():
     parser.add_argument("--top", help="the top's build folder")
     parser.add_argument("--jobs", type=int, default=1, help="layout sessions side by side (default 1)")
     parser.add_argument("--settings", type=Path, help="timer settings of the top's timing view sessions")
+    parser.add_argument("--standalone", type=Path,
+                        help="work folder of the constraints that stand alone; they are written only where given")
+    parser.add_argument("--standalone-command",
+                        help="timer command line for those constraints, without its script")
     parser.add_argument("--check", action="store_true", help="check a written hand-off folder against its manifest")
     arguments = parser.parse_args()
 
@@ -277,6 +309,8 @@ def main():
                 raise Fault(f"{path} is missing")
             check(Path(arguments.out), json.loads(path.read_text()))
         else:
+            if arguments.standalone and not arguments.standalone_command:
+                parser.error("--standalone needs --standalone-command")
             if not (arguments.command and arguments.engine and arguments.top):
                 parser.error("--command, --engine and --top are needed unless --check is given")
             if arguments.jobs < 1:
