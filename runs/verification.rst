@@ -345,3 +345,38 @@ Verilator's simulation time over all twelve runs, as the sign-off reports
 it, went from 2.75 s to 3.67 s. ``signoff run signoff/psel_top.toml --only bench`` passes 16 of 16 items
 before and after, and all twelve runs pass in the simulator. The mutants
 check was not run again.
+
+Collector lane registers (release 1.1)
+--------------------------------------
+
+The collector's change of 0dbe13a (design review L1) was checked before the
+top was built on it, with ``signoff run signoff/psel_top.toml --only
+design,bench,coverage,mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0
+     - after the change
+   * - design
+     - 14 of 14
+     - 14 of 14
+   * - bench
+     - 16 of 16, 15 cycles, 7.5 GB/s
+     - 16 of 16, 15 cycles, 7.5 GB/s
+   * - coverage, lines and branches
+     - 100%, 99.11%
+     - 100%, 99.11%
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20, the same draw and the same two survivors
+
+A mutant made by hand, with the reset mask taken off (``c0_valid`` equal to
+``c0_seen``), passed all 16 runs of the top's bench. The engines' own
+outputs are low from the second edge of any core reset, and the collector's
+FIFOs and counters are held in reset for at least 14 more cycles, so no
+record can leak through within the specified 16 cycles of reset. The mask
+keeps ``c0_valid`` cycle by cycle as before and is not covered by a test.
+The equivalence check, the scan shift of all 57 chains and the reset check
+(four-state, RTL and netlist) passed on R8.
