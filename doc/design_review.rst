@@ -202,5 +202,5 @@ recorded in runs/.
      - ``make budgets``, which fails on the release 1.0 layouts and holds
        every interface to its budget at all six instances. The reset mask is
        not covered: with it removed by hand, the top's 16 runs still pass,
-       because the engines' own outputs are low two edges into any reset of
+       because the engines' own outputs are low within four edges of any reset of
        the specified length.

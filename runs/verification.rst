@@ -374,8 +374,8 @@ design,bench,coverage,mutants``:
 
 A mutant made by hand, with the reset mask taken off (``c0_valid`` equal to
 ``c0_seen``), passed all 16 runs of the top's bench. The engines' own
-outputs are low from the second edge of any core reset, and the collector's
-FIFOs and counters are held in reset for at least 14 more cycles, so no
+outputs are low within four edges of any core reset, and the collector's
+FIFOs and counters are held in reset for at least 12 more cycles, so no
 record can leak through within the specified 16 cycles of reset. The mask
 keeps ``c0_valid`` cycle by cycle as before and is not covered by a test.
 The equivalence check, the scan shift of all 57 chains and the reset check
