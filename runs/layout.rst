@@ -774,6 +774,101 @@ the engine outputs.
      - 10,505 um2
      - 10,428 um2
 
+.. list-table:: Worst setup use and least minimum-delay margin per interface, release 1.0 against R8
+   :header-rows: 1
+
+   * - interface
+     - mode
+     - setup budget (ps)
+     - use, release 1.0
+     - use, R8
+     - margin, release 1.0
+     - margin, R8
+   * - ``cin``
+     - func
+     - 410
+     - 76.6% (u_eng1)
+     - 76.0% (u_eng0)
+     - 29.2 ps (u_eng5, FF)
+     - 23.2 ps (u_eng5, FF)
+   * - ``cin_credit``
+     - func
+     - 265
+     - 74.7% (u_eng1)
+     - 73.3% (u_eng0)
+     - 29.8 ps (u_eng2, FF)
+     - 29.0 ps (u_eng2, FF)
+   * - ``tb``
+     - func
+     - 365
+     - 64.2% (u_eng1)
+     - 57.1% (u_eng0)
+     - 25.3 ps (u_eng1, FF)
+     - 21.2 ps (u_eng5, FF)
+   * - ``cout_cmd``
+     - func
+     - 370
+     - 88.0% (u_eng1)
+     - 55.8% (u_eng0)
+     - 17.5 ps (u_eng0, SS)
+     - 7.8 ps (u_eng2, SS)
+   * - ``cout_lit``
+     - func
+     - 395
+     - 102.4% (u_eng1)
+     - 51.2% (u_eng0)
+     - 16.2 ps (u_eng0, SS)
+     - 10.4 ps (u_eng2, SS)
+   * - ``cout_credit``
+     - func
+     - 365
+     - 77.8% (u_eng4)
+     - 64.0% (u_eng4)
+     - 39.4 ps (u_eng0, FF)
+     - 34.0 ps (u_eng1, FF)
+   * - ``stat``
+     - func
+     - 275
+     - 56.3% (u_eng1)
+     - 30.5% (u_eng3)
+     - 18.2 ps (u_eng2, SS)
+     - 27.2 ps (u_eng0, SS)
+   * - ``clk_en``
+     - func
+     - 310
+     - 77.9% (u_eng4)
+     - 65.3% (u_eng3)
+     - 38.7 ps (u_eng1, FF)
+     - 28.2 ps (u_eng1, FF)
+   * - ``rst_n``
+     - func
+     - 250
+     - 68.5% (u_eng3)
+     - 62.2% (u_eng3)
+     - 34.3 ps (u_eng0, FF)
+     - 30.4 ps (u_eng4, FF)
+   * - ``scan_in``
+     - shift
+     - 4515
+     - 76.5% (u_eng1)
+     - 78.9% (u_eng1)
+     - 24.6 ps (u_eng4, FF)
+     - 22.7 ps (u_eng4, FF)
+   * - ``scan_out``
+     - shift
+     - 4550
+     - 77.2% (u_eng0)
+     - 77.7% (u_eng0)
+     - 25.7 ps (u_eng5, FF)
+     - 27.3 ps (u_eng5, FF)
+   * - ``scan_en``
+     - shift
+     - 5085
+     - 80.8% (u_eng1)
+     - 82.8% (u_eng5)
+     - 205.0 ps (u_eng2, FF)
+     - 262.8 ps (u_eng4, FF)
+
 The least minimum-delay margin is on an engine output at SS, where the flow
 times the outputs with the setup budget and so does not hold them to the
 minimum delay. The budget check covers it. runs/budget_use.rst has the use
