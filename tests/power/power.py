@@ -39,7 +39,7 @@ def sram_models(folder):
     """Models of the memories as the top's sign-off configuration names them."""
     with open(os.path.join(ROOT, "signoff", "psel_top.toml"), "rb") as handle:
         config = tomllib.load(handle)
-    kit = simulate.KIT_VERILOG
+    kit = simulate.kit_verilog()
     os.makedirs(folder, exist_ok=True)
     models = []
     for macro in config.get("macro", []):
