@@ -275,28 +275,28 @@ bumps over the block must analyse the drop again.
    * - IR drop, engine
      - 0.383% ``VDD``, 0.380% ``VSS``
      - 0.5%
-     - R6, sign-off R7
+     - REL11
    * - IR drop, top
      - 1.768% ``VDD``, 1.133% ``VSS``
      - 2.5%
-     - R6, sign-off R7
+     - REL11
    * - IR drop, both levels added
      - 2.151% ``VDD``, 1.513% ``VSS``
      - 3%
-     - R6, sign-off R7
+     - REL11
    * - IR drop of the placed top, fed from the bumps
      - 0.60% ``VDD``, 0.70% ``VSS``
      - 2.5%
      - P1 and P2
    * - power of the workload run at TT
-     - 476.0 mW, each engine 74.8 mW, of which 54.0 mW in its SRAMs
+     - 475.9 mW, each engine 74.8 mW, of which 54.0 mW in its SRAMs
      -
-     - R6, sign-off R7
+     - REL11
    * - standard-cell power, all engines idle against full load, TT
-     - 15.3 mW against 196.2 mW (7.82%), idle windows of 1,260 and 1,351
+     - 15.1 mW against 196.2 mW (7.70%), idle windows of 1,260 and 1,351
        cycles with AXI and credit traffic
      - 15%
-     - release 1.0, commit 56414d6
+     - REL11
 
 Clocks
 ------
@@ -316,29 +316,29 @@ balanced against the engines' own trees. The ``aclk`` tree is built to the
 insertion delay of the ``clk`` registers beside the register file. The chip
 sees the insertion delay below as the latency of the block's clock pins.
 
-.. list-table:: Clock latency, R6
+.. list-table:: Clock latency, R8
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``aclk``
    * - insertion delay over both levels, flat at SS
-     - 406 to 492 ps, skew 86 ps (72 ps with pessimism removal)
-     - 406 to 468 ps, skew 62 ps (26 ps)
+     - 376 to 466 ps, skew 90 ps (79 ps with pessimism removal)
+     - 387 to 445 ps, skew 58 ps (22 ps)
    * - insertion delay over both levels, flat at FF
-     - 254 to 317 ps, skew 63 ps (56 ps)
-     - 263 to 306 ps, skew 44 ps (21 ps)
+     - 238 to 305 ps, skew 67 ps (61 ps)
+     - 249 to 289 ps, skew 39 ps (17 ps)
    * - mean arrival at the top's port registers, sign-off at SS, TT, FF
-     - 457, 349, 289 ps
-     - 438, 340, 285 ps
+     - 419, 323, 270 ps
+     - 417, 322, 270 ps
    * - top's tree to the engines' ``clk`` pins, flat at SS
-     - at most 178 ps (share 250 ps)
+     - at most 152 ps (share 250 ps)
      -
    * - engine's own tree, flat at SS
-     - at most 305 ps (share 400 ps)
+     - at most 309 ps (share 400 ps)
      -
    * - flat hold slack at FF, ``clk`` to ``aclk`` and ``aclk`` to ``clk``
-     - 43.77 ps and 32.32 ps
+     - 21.87 ps and 39.31 ps
      -
 
 The limits are 650 ps of insertion delay and 120 ps of skew over both
@@ -546,15 +546,15 @@ port budgets of all six engine instances, the equivalence of both final
 netlists with the RTL and the scan shift through all 57 chains were run on
 the same layouts.
 
-.. list-table:: Sign-off, R7 on the R6 layouts, commit 4c6bf65
+.. list-table:: Sign-off with the release bars, release 1.1 (REL11), commit d2a7e92
    :header-rows: 1
 
    * - item
      - ``psel_engine``
      - ``psel_top``
    * - verdict
-     - SIGNOFF PASS, 28 checks passed
      - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
    * - DRC windows run
      - 47 of 231
      - 357 of 1,785
@@ -562,7 +562,7 @@ the same layouts.
      - 11
      - 15
 
-.. list-table:: Flat timing of both levels, R6, commit 71f10ab (``make flat-timing``)
+.. list-table:: Flat timing of both levels, R8, commit 9af5415 (``make flat-timing``)
    :header-rows: 1
 
    * - corner and mode
@@ -571,25 +571,25 @@ the same layouts.
      - worst into an engine (setup, hold)
      - worst out of an engine (setup, hold)
    * - SS, func
-     - +10.86 ps (top)
+     - +16.36 ps (inside the engines)
      - +28.45 ps
-     - +165.99, +126.67 ps
-     - +109.29, +99.74 ps
+     - +203.79, +125.61 ps
+     - +310.75, +111.49 ps
    * - FF, func
-     - +189.93 ps
-     - +10.52 ps
-     - +436.21, +43.77 ps
-     - +447.32, +41.15 ps
+     - +191.64 ps
+     - +6.89 ps (top)
+     - +451.15, +41.09 ps
+     - +538.71, +41.76 ps
    * - SS, shift
-     - +4199.80 ps
+     - +4096.75 ps
      - +28.45 ps
-     - +4199.80, +126.67 ps
-     - +6145.43, +99.74 ps
+     - +4096.75, +125.61 ps
+     - +6191.82, +111.49 ps
    * - FF, shift
-     - +5590.48 ps
-     - +10.52 ps
-     - +5590.48, +43.77 ps
-     - +6552.16, +41.15 ps
+     - +5530.75 ps
+     - +6.89 ps
+     - +5530.75, +41.09 ps
+     - +6566.36, +41.76 ps
 
 These parts are estimates or were not checked:
 

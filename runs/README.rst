@@ -175,7 +175,7 @@ over the core.
      -
      - layout.rst
    * - REL
-     - 56414d6 (tag v1.0)
+     - 56414d6
      - both, from a clean checkout
      - GDS, release sign-off, project checks, hand-off views
      - +22.7 engine, +18.3 top; flat +10.9
@@ -186,6 +186,28 @@ over the core.
      - 63.4%
      - signoff.rst (SIGNOFF PASS at both levels with the release bars)
 
+   * - R8
+     - 9af5415
+     - top on the unchanged engine
+     - GDS, flat timing, port budgets, sign-off slack, clocks and IR
+     - +29.0 (sign-off +33.6)
+     - 0
+     - +6.9 (sign-off +5.9)
+     - none
+     - 0
+     - 63.4% (engine)
+     - layout.rst
+   * - REL11
+     - d2a7e92
+     - both, from a clean checkout
+     - GDS, release sign-off, project checks, hand-off views
+     - +22.7 engine, +33.6 top; flat +16.4
+     - 0
+     - +8.9 engine, +5.9 top; flat +6.9
+     - none
+     - 0
+     - 63.4%
+     - signoff.rst (SIGNOFF PASS at both levels with the release bars)
 
 Review of 976421c
 -----------------
@@ -245,3 +267,51 @@ that answers it.
    * - paths
      - runs/signoff.rst quotes no machine path (baec8d1)
      - signoff.rst
+
+
+Review of release 1.0
+---------------------
+
+Each finding of the review of release 1.0, with the change, run or test
+that answers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - answer
+     - record
+   * - literal lane of u_eng1 over its budget
+     - the lane's valid fanned out to eight clock gates and a register
+       behind the reset; each lane is now captured in plain registers
+       beside its engine (0dbe13a), 102.4% to 50.8%
+     - layout.rst, R8
+   * - nothing holds the top to the budgets
+     - the top's flow times the engines from budget views (78f73ee), and
+       hold in the routing stage is repaired on the placement estimate
+       (8952353)
+     - layout.rst, R8; *PSEL specification*, Port budgets
+   * - the budget check cannot fail
+     - it reads the budgets from the engine's constraints and fails on any
+       use over 100% or a minimum delay not met (e6a27a0); it fails on the
+       release 1.0 layouts and runs in CI
+     - layout.rst, R8; budget_use.rst
+   * - the top has no timing view
+     - psel_top Liberty at SS, TT and FF in ``make handoff``, compared arc
+       by arc with flat timing within 3 ps or 0.3% (6f2e65d)
+     - doc/integration.rst
+   * - hand-off constraints need the helper
+     - twelve generated files with resolved port delays, timed against the
+       committed ones without the helper within 0.01 ps (fdb2887)
+     - doc/integration.rst
+   * - thread count of the release
+     - each level's synthesis and layout pinned in the Makefile, engine 8
+       and top 6 (9af5415)
+     - signoff.rst, REL11
+   * - release naming
+     - releases named by commit in the README; no tag is claimed
+     - README.rst
+   * - machine paths
+     - the scripts stop with a message when neither PLATFORM_DIR nor
+       FLOW_HOME is set (eb8192b)
+     - README.rst

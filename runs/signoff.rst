@@ -306,9 +306,9 @@ instead of 98. The cause was not analysed further.
 REL: release 1.0
 ----------------
 
-``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
-56414d6, with ``build/`` empty: the engine to GDS at eight threads, then the
-top at six, the release sign-off of each level, and the project's own
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` for the engine and
+``THREADS=6`` for the top ran from a clean checkout of commit 56414d6, with
+``build/`` empty: the engine to GDS at eight threads, then the top at six, the release sign-off of each level, and the project's own
 checks. Both levels were rebuilt to the same DEF and netlist as R6, so the
 release bars' ``record`` check met R7's figures. The run took 78 minutes
 and ended with exit 0::
@@ -363,5 +363,56 @@ shares. The idle power windows of the power run:
      - 196.184 mW
 
 Idle standard-cell power is 15.34 mW against 196.18 mW, 7.82%. The idle
-window from reset to the table load (123 cycles) is left out. The commit is
-tagged ``v1.0``.
+window from reset to the table load (123 cycles) is left out. Release 1.0
+is commit 56414d6 on main.
+
+REL11: release 1.1
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
+d2a7e92, with ``build/`` empty. The Makefile built the engine at eight
+threads and the top at six. The engine came out with the same DEF as
+release 1.0, and the top with the same DEF and netlist as R8. Both levels
+passed sign-off with the release bars, and the ``record`` check met the
+figures that 221130c recorded::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1369 s
+    figures: ... cell_area_um2=10428 wire_length_um=8.2577e+05 power_mw=475.86 period_ns=0.8
+             setup_slack_ns=0.033648 hold_slack_ns=0.005892 timed_endpoints=78936 ...
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks that followed passed, up to the power run::
+
+    SCAN PASS psel_engine: 8 chains traced as stitched and shifted at their length
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 23 s, 66286 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 11 s, 138916 physical cells deleted
+    worst          16.36          28.45         4096.75         28.45          191.64         6.89          5530.75         6.89
+    PORT BUDGETS PASS
+    pass engine utilization                      63.4%  62% to 64%
+    pass subsystem (6 engines) SLVT share        15.0%  at most 32%
+
+The power run then stopped on its own script
+(``AttributeError: module 'simulate' has no attribute 'KIT_VERILOG'``),
+which eb8192b had broken and no earlier run of the session had exercised.
+After the fix (fd13441), which touches no input of a layout stage, the
+remaining steps ran on the release's own build folder from a checkout of
+fd13441: ``make power``, ``flow/scripts/ir_total.py`` and ``make handoff
+placement-pictures``::
+
+    POWER PASS: idle standard-cell power is 7.70% of full load, within 15%
+    pass VDD: 0.383% (psel_engine) + 1.768% (psel_top) = 2.151% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.133% (psel_top) = 1.513% (at most 3.0%)
+    STANDALONE SDC PASS: 12 files in build/standalone_sdc
+    COMPARE SDC PASS: 2 sessions within 0.01 ps
+    HANDOFF PASS: 30 views of 2 levels at fd13441 (clean), manifest build/handoff/manifest.json
+    COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
+
+Idle standard-cell power is 15.11 mW (windows of 1,260 and 1,351 cycles)
+against 196.21 mW at full load, 7.70%. Flat timing and the budget check gave
+the figures of R8 (runs/layout.rst). The top's picture in runs/ is of this
+layout (the same DEF as R8).
