@@ -21,7 +21,7 @@ SIGNOFF ?= signoff
 
 .PHONY: all cases synth-engine floorplan-engine place-engine cts-engine route-engine eco-engine final-engine \
 	views-engine picture-engine layout-figures equiv flat-timing \
-	synth-top floorplan-top place-top cts-top route-top eco-top final-top ci ci-flow ci-checks signoff picture-top clean FORCE
+	synth-top floorplan-top place-top cts-top route-top eco-top final-top ci ci-flow ci-checks signoff record picture-top clean FORCE
 
 all: place-engine views-engine place-top
 
@@ -238,6 +238,16 @@ signoff: final-engine final-top
 	$(PYTHON) flow/scripts/ir_total.py --engine $(BUILD)/signoff/psel_engine/report.json \
 		--top $(BUILD)/signoff/psel_top/report.json
 	$(MAKE) handoff placement-pictures
+
+# figures of both levels to runs/signoff.csv from whole runs, engine first
+# The top counts each engine at the power of the engine's report, so that report is checked before the top's run
+# and the top's recorded power against it after.
+record: final-engine final-top
+	$(SIGNOFF) run signoff/psel_engine.toml --record
+	$(PYTHON) flow/scripts/record_check.py engine --engine $(BUILD)/signoff/psel_engine/report.json
+	$(SIGNOFF) run signoff/psel_top.toml --record
+	$(PYTHON) flow/scripts/record_check.py top --engine $(BUILD)/signoff/psel_engine/report.json \
+		--top $(BUILD)/signoff/psel_top/report.json --record runs/signoff.csv
 
 clean:
 	rm -rf $(ENGINE) $(TOP)

@@ -734,11 +734,13 @@ the flow's own slacks on extracted wires.
      - 5,476
      - 76.0% (``cin``, u_eng0)
 
-B5 is R8, built from 9af5415. Its sign-off slack check gives setup +33.6 ps
-and hold +5.9 ps, and flat timing +16.4 ps setup (inside the engines, as
-before) and +6.9 ps hold (a scan path at the top at FF). Of its 5,476 hold
-buffers, 4,728 are on input port paths, 571 on scan shift paths and none on
-the engine outputs.
+B5 is R8, built from 9af5415. Its 76.0% is the worst use among the
+functional interfaces, and over all interfaces the worst is 82.8%
+(``scan_en``, u_eng5) in runs/budget_use.rst. Its sign-off slack check
+gives setup +33.6 ps and hold +5.9 ps, and flat timing +16.4 ps setup
+(inside the engines, as before) and +6.9 ps hold (a scan path at the top at
+FF). Of its 5,476 hold buffers, 4,728 are on input port paths, 571 on scan
+shift paths and none on the engine outputs.
 
 .. list-table:: Release 1.0 against R8
    :header-rows: 1
@@ -751,7 +753,7 @@ the engine outputs.
      - 200.5 ps, 50.8%
    * - worst setup use, any interface and instance
      - 102.4% (``cout_lit``, u_eng1)
-     - 78.9% (``scan_in``, u_eng1)
+     - 82.8% (``scan_en``, u_eng5), runs/budget_use.rst
    * - least minimum-delay margin
      - 16.2 ps (``cout_lit``, u_eng0, SS)
      - 7.8 ps (``cout_cmd``, u_eng2, SS)
@@ -871,5 +873,5 @@ the engine outputs.
 
 The least minimum-delay margin is on an engine output at SS, where the flow
 times the outputs with the setup budget and so does not hold them to the
-minimum delay. The budget check covers it. runs/budget_use.rst has the use
-of every interface at every instance.
+minimum delay. The budget check covers it. The R8 columns are taken from
+runs/budget_use.rst, which has the use of every interface at every instance.

@@ -413,6 +413,7 @@ placement-pictures``::
     COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
 
 Idle standard-cell power is 15.11 mW (windows of 1,260 and 1,351 cycles)
-against 196.21 mW at full load, 7.70%. Flat timing and the budget check gave
-the figures of R8 (runs/layout.rst). The top's picture in runs/ is of this
-layout (the same DEF as R8).
+against 196.21 mW at full load, 7.70%. Flat timing gave the figures of R8
+(runs/layout.rst), and the budget check the table of R8 in
+runs/budget_use.rst, with the worst setup use 82.8% (``scan_en``, u_eng5).
+The top's picture in runs/ is of this layout (the same DEF as R8).
