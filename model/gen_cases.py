@@ -22,6 +22,9 @@
 # top/storage        on every link long literal runs, some after short runs, each followed by
 #                    copies of length 2 back to back
 # top/reload         a full load, then a context map load, for a core reset behind a load's last word
+# top/leadmax        the lead plan on every link: a long run and three runs of 8, each closed by a
+#                    copy, then a run of 2,048 that fills the insert buffer and ends by itself,
+#                    followed by copies back to back
 
 import random
 import sys
@@ -1922,6 +1925,41 @@ def long_run_stream(b, short_runs, run, copies):
     b.literal()
 
 
+# the lead plan: a long run closed by a copy while its literal records flow, then three runs of 8
+# closed by copies and a run that ends by itself at 2,048. the long runs differ by a literal record
+# from link to link, because with one length everywhere each beat takes an engine's command and
+# literal lanes together, and the full run's command never arrives ahead of the next literal record.
+# the copies behind the full run keep the command lane busy while the coder waits for its literals
+LEAD_RUNS = (210, 203, 196, 210, 203, 196)
+LEAD_SHORT_RUNS = (8, 8, 8)
+LEAD_COPIES = 400
+
+
+def insert_run(fields):
+    base, _ = m.INSERT_CODES[fields["insert"]]
+    return base + fields["insert_extra"]
+
+
+def lead_case(tables, load_all):
+    rng = random.Random(212)
+    params = [link_params(rng, link) for link in range(m.LINKS)]
+    links = []
+    for link in range(m.LINKS):
+        c = Collector()
+        c.add(build(tables, params[link], rng,
+                    lambda b: long_run_stream(b, (LEAD_RUNS[link],) + LEAD_SHORT_RUNS, m.RUN_LIMIT, LEAD_COPIES)))
+        links.append(c)
+    expectations = run_top_case("leadmax", registers_for(params), load_all, links, {"meta_end": 6},
+                                "the lead plan: a long run, runs of 8, a full insert buffer, then copies (S5)")
+    for link, expected in enumerate(expectations):
+        fields = [m.unpack_record(record) for record in expected.commands[1:6]]
+        kinds = [f["kind"] for f in fields]
+        runs = [insert_run(f) for f in fields]
+        plan = [LEAD_RUNS[link], *LEAD_SHORT_RUNS, m.RUN_LIMIT]
+        if kinds != [m.KIND_COPY] * 4 + [m.KIND_END] or fields[4]["stream_end"] or runs != plan:
+            raise CaseError(f"top/leadmax: link {link} closes runs of {runs}, not the lead plan")
+
+
 def top_cases():
     tables = plausible_tables(random.Random(1951))
     load_all = m.table_load(0x3F, tables.words())
@@ -2150,6 +2188,9 @@ def top_cases():
     registers = registers_for(params)
     run_top_case("reload", registers, table_words, links, {"copies": 40},
                  "a core reset right behind a load's last word (S6)")
+
+    # leadmax
+    lead_case(tables, load_all)
 
 
 def main():
