@@ -178,6 +178,7 @@ ci-checks:
 	$(PYTHON) -m pytest -q model
 	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) lead-assume
 
 ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
@@ -285,6 +286,22 @@ xprop: $(ENGINE)/synth.v $(TOP)/synth.v
 	$(PYTHON) tests/xprop/xprop_sim.py psel_top --design $(TOP_DESIGN) --netlist $(TOP)/synth.v $(ENGINE)/synth.v \
 		--out $(XPROP_DIR)/psel_top_synth || status=1; \
 	exit $$status
+
+# the south link's lead bound, proved task by task on the command builder and the collector; outside CI
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_JOBS ?= 6
+FORMAL_LIMIT ?= 3600
+
+.PHONY: formal
+formal:
+	$(PYTHON) formal/run_formal.py --out $(FORMAL_DIR) --jobs $(FORMAL_JOBS) --limit $(FORMAL_LIMIT)
+
+# every run of the top testbench on the RTL, with the lead proof's rules for the rest of the design bound in
+LEAD_ASSUME_DIR := $(BUILD)/lead_assume
+
+.PHONY: lead-assume
+lead-assume:
+	@$(PYTHON) formal/lead_assume.py --design $(TOP_DESIGN) --out $(LEAD_ASSUME_DIR)
 
 # views, netlists, extraction and constraints of both routed levels for chip integration, with their manifest
 HANDOFF := $(BUILD)/handoff
