@@ -169,16 +169,20 @@ recorded in runs/.
      - ``top:reset_core``, with the testbench's coder model cleared by the
        core reset
    * - S5
-     - Commands can run ahead of their literals by up to 305 literal records
-       per engine, and a coder with less storage than the specification
-       states deadlocks the link.
+     - Commands can run ahead of their literals, and a coder with less
+       storage than the specification states deadlocks the link.
      - serious
-     - None in the design. The specification states the lead and the 595
-       records per engine that a coder which decodes a command only with
-       its literals must keep.
-     - ``top:lit2copy``, its storage sequence on all six engines against a
-       coder model of exactly that storage; the lead is checked in every
-       run of the top
+     - None in the design. The specification bounds the lead at 313
+       literal records per engine, proved for every input, and derives the
+       607 records that a coder which decodes a command only with its
+       literals must keep. The figures given before, 305 and 595, were the
+       largest the storage runs reached; the directed case ``leadmax``
+       reaches 307 and 600, and the bound of 313 is not shown to be reached.
+     - ``make formal`` (the bound, and the same check failing at 312);
+       ``top:lit2copy``, the storage sequence and the ``leadmax`` case on all
+       six engines against a coder model of 607 records; the lead is
+       checked in every run of the top, and ``make lead-assume`` holds the
+       design to the proof's rules in every run
    * - S6
      - A core reset during a load makes the next data word read as a header.
      - serious

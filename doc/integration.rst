@@ -518,15 +518,15 @@ at most 31) when the core reset ends. The coder must meet these rules
 - it returns a credit within four cycles of freeing a beat,
 - it takes a command's literals as the next ceil(n / 7) literal records of
   the same engine,
-- when it cannot decode a command before the command's literals, it keeps at
-  least 595 records for each engine, besides the beats that its credits
-  cover, because the command lane of an engine can run 305 literal records
-  ahead of its literal lane.
+- when it cannot decode a command before the command's literals, it keeps
+  607 records for each engine, besides the beats that its credits cover.
 
-The design does not bound that lead (*PSEL design review*, S5), and a coder
-with less storage can deadlock the link. Both figures are the largest that
-the testbench's storage runs reached, with a coder model of exactly 595
-records, not bounds proved for every input.
+The command lane of an engine can run up to 313 literal records ahead of its
+literal lane, a bound proved for every input (*PSEL interface*, Lead bound).
+The coder's 607 records follow from that bound and the collector's packing
+rule; they are derived, not proved. The testbench's directed case reaches a
+lead of 307 and a storage of 600 records, and with 599 records its coder
+model stops the link.
 
 Scan
 ----

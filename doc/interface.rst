@@ -774,22 +774,108 @@ return no credit for a beat sent before the reset, so the two ends restart
 with an empty link. The coder must return a credit within four cycles of freeing a beat, so
 beats and credits in flight are cleared within the minimum reset length.
 
-The collector does not bound how far the command lane of an engine runs
-ahead of its literal lane. The lead of an engine at the coder is the number
-of literal records that the commands received so far call for, less the
-literal records received so far. It reaches 305 records when a run of 2,047
-literals (293 records) fills the engine's insert buffer while the 12 records
-of an 80-byte run before it still wait in the engine, eight on the literal
-lane's credits and four in the three words that the engine has read ahead.
+The collector does not hold the command lane of an engine back for its
+literal lane. The lead of an engine at the coder is the number of literal
+records that the commands received so far call for, less the literal records
+received so far. It never exceeds 313 records, for every input (see Lead
+bound). The largest lead reached, by the directed case ``leadmax``, is 307.
+
+Lead bound
+^^^^^^^^^^
+
+A command record is made when its run closes, so every literal record that
+the lead counts belongs to a closed run and waits in one of these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - storage
+     - content
+     - literal records
+   * - literal output register, collector C0 register and lane FIFO
+     - records sent and not yet packed, within the lane's eight credits
+     - 8
+   * - hold registers and the word being read
+     - 3 words
+     - by bytes, below
+   * - insert buffer, closed runs
+     - at most 256 words, less the open run's, in at most 8 queued runs
+     - by bytes, below
+
+The words on hand and the closed runs in the buffer hold at most 259 words
+(2,072 bytes) of at most 11 runs: every word on hand can end a run, a run
+that is being read has a word on hand, and the run queue holds 8. A run of
+*n* bytes owes ceil(*n* / 7) records, at most (*n* + 6) / 7, so together they
+owe at most (2,072 + 6 x 11) / 7 = 305.4, that is 305 records. With the 8
+records on the lane's credits the lead is at most 313. Commands still on
+their way to the coder only lower it.
+
+The sequence below reaches 307 at an engine, with the coder returning one
+credit at a time:
+
+#. A run of at least 56 literals closes with a copy, and its command reaches
+   the coder.
+#. Three runs of 8 literals each (one word and two records each) close with
+   copies, and their commands reach the coder.
+#. The coder returns no credit. The literal lane stops with 8 records of the
+   first run on its credits and the three words of the short runs in the
+   hold registers.
+#. A run of 2,048 literals (256 words, 293 records) fills the insert buffer
+   and closes by itself.
+#. The coder returns one credit, and the beat carries that run's command as
+   its fourth record, ahead of the engine's literal lane in the round robin.
+
+The lead after that beat is 8 + 6 + 293 = 307. A lead above 307 needs the
+commands of two or more closed runs in the insert buffer to reach the coder
+while the literal lane holds its records, and the round robin then takes a
+literal record with every further command. The bound of 313 does not use
+that argument, and whether 308 to 313 can be reached is not known.
+
+The bound is proved with SymbiYosys (``make formal``) on the command
+builder and the collector, as a one-step induction checked group by group:
+every invariant of the builder, the lanes' credits and the record accounting
+is assumed in an arbitrary state, one cycle is taken, and each group is
+checked after it; the base checks them all from reset. The proof is cut as
+follows, and no cut can lower the lead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - why the lead cannot be lower in the design
+   * - decisions: the builder's inputs come from a model of the decide and
+       total stages, with any literal, copy or neither at each decision,
+       any stream lengths and any stall-free timing
+     - the scorer makes a subset of these sequences; the testbench checks in
+       every run that the real decisions follow the model's rules
+   * - insert buffer data free
+     - the lead depends on byte counts, not on byte values
+   * - other engines: any valid pattern within eight credits a lane
+     - every engine is the same builder, which keeps its credits, and the
+       testbench checks the collector's lanes against their credits
+   * - coder: returns a credit at any time for a beat that it holds
+     - the coder's rule is stricter
+   * - one reset at the start; builder and collector leave it on the same edge
+     - a core reset clears both ends of the link (see above), and the
+       engines' later release only delays their first record
+   * - lead counted per beat at the packer
+     - a packed beat reaches the coder two edges later, unchanged
+
+The testbench's checker for these rules is bound into the RTL and runs with
+every run of the top testbench (``make lead-assume``).
 
 A coder that decodes a command only once all its literal records are in
-must keep at least 595 records for each engine, besides the beats that its
-credits cover. They are the waiting command with its 293 literal records and
-the 301 commands that arrive meanwhile, because the collector sends the two
-lanes of a busy engine at the same rate, at most one record of each per
-beat. With less storage the link stops for good once a command waits for a
-literal record that the coder has no room to take. Both figures are the largest that the
-testbench's storage runs reached, not bounds proved for every input.
+must keep, for each engine and besides the beats that its credits cover, the
+waiting command, up to 293 of its literal records, and the command-lane
+records that arrive while it waits for at most 313 literal records. With the
+collector's packing (round robin, at most one record of a lane per beat) at
+most one command-lane record arrives for each literal record while the
+literal lane keeps a record at the packer, which gives 1 + 293 + 313 = 607
+records. This figure is derived from the proved lead and the packing rule,
+not proved for every input: the proof does not cover the literal lane
+running dry while the command lane keeps sending. With less storage the link
+stops for good once a command waits for a literal record that the coder has
+no room to take.
 
 Register file
 -------------
