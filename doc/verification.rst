@@ -120,3 +120,78 @@ unknown:
 Data outputs are not checked, since they may be unknown while their valid is
 low. With the core reset never asserted, the check fails on all five engine
 outputs and on the eight core outputs of the top, in RTL and netlist alike.
+
+South link lead
+---------------
+
+``make formal`` proves the bound of 313 literal records on the south
+link's lead (*PSEL interface*, Lead bound) with SymbiYosys and ABC's
+``bmc3`` on the command builder and the collector. The files in formal/
+read the released RTL and change none of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``psel_build_env.sv``
+     - the model of the decide and total stages, the command builder, ghost
+       counts of the open run and of the records that closed runs owe, and
+       the builder's invariants
+   * - ``psel_build_formal.sv``
+     - the builder alone, with credits returned in any pattern
+   * - ``psel_lead.sv``
+     - the builder with the collector, the other engines' lanes within
+       their credits, the coder's credits, the lead counted per beat at
+       the packer, the demand of each command on its way kept beside it, and
+       the invariants of the lanes and of the lead
+   * - ``run_formal.py``
+     - writes and runs one task for each check, and fails unless each ends
+       as it must
+
+Each invariant group is checked as one induction step: every invariant is
+assumed in a free state, one cycle is taken, and the group is checked after
+it. The groups that follow from the others in the same state (the capacity
+facts, the demand of the record stage's commands, the head of the lane and
+the bound) are checked in that state alone, and the base tasks check every
+invariant for the first cycles after reset. Where a step was too slow for
+the solver as a whole, it is checked once for each combination of the
+events that change it, or slot by slot, which together cover every cycle. The builder's
+invariants are proved with credits returned in any pattern and then assumed
+in the collector's tasks. The task with the bound at 312 must fail, and it
+does, with a state in which the lane's credits hold 8 records and closed
+runs owe 305.
+
+``make lead-assume`` runs every run of the top testbench with checkers
+bound into the RTL (``formal/psel_lead_assume.sv``) that hold the design to
+the rules the proof assumes of what it cuts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - R1
+     - no decision while the command builder stalls
+   * - R2
+     - ``fire_first`` exactly on the first decision after reset and after a
+       decision with ``last``
+   * - R3
+     - no decision is both a copy and a literal
+   * - R4
+     - the run length of a decision follows the decisions before it
+   * - R5
+     - a decision's ``last`` is the total stage's at its latest advance
+   * - R6
+     - the engine's clock gate skips an edge only while the builder holds
+       nothing and no credit returns
+   * - R7
+     - every lane FIFO and every lane's credits in flight stay within 8
+   * - R8
+     - the coder returns a south credit only for a beat that it holds
+   * - R9
+     - the total stage advances only with the decide stage
+
+Each rule was seen to fail on a copy of the RTL with a one-line fault. The
+checkers stay quiet during reset and scan shift; scan shift is not
+exercised by the top testbench.

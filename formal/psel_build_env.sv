@@ -57,6 +57,7 @@ module psel_build_env
 #(
   parameter int OWED_MAX = 400,
   parameter int STEP_CASE = 8,
+  parameter int STEP_SLOT = 8,
   parameter bit STEP_PIPE = 1,
   parameter bit STEP_REC = 1,
   parameter bit STEP_QUEUE = 1,
@@ -248,20 +249,30 @@ module psel_build_env
   assign new_words = 9'((u_build.insert_len + 12'd7) >> 3);
 
   logic [11:0] suffix_records [8];
+  logic [3:0] suffix_runs [8];
   logic [8:0] new_records;
 
   assign new_records = records_of(u_build.insert_len);
 
+  // queued slots hold the sums from themselves to the tail, and every other slot holds zero
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (u_build.close_run) begin
-        if (3'(p) == u_build.run_write_ptr) begin
-          suffix_words[p] <= 13'(new_words);
-          suffix_records[p] <= 12'(new_records);
-        end else begin
-          suffix_words[p] <= suffix_words[p] + 13'(new_words);
-          suffix_records[p] <= suffix_records[p] + 12'(new_records);
-        end
+      if (!rst_nq) begin
+        suffix_words[p] <= '0;
+        suffix_records[p] <= '0;
+        suffix_runs[p] <= '0;
+      end else if (u_build.close_run && 3'(p) == u_build.run_write_ptr) begin
+        suffix_words[p] <= 13'(new_words);
+        suffix_records[p] <= 12'(new_records);
+        suffix_runs[p] <= 4'd1;
+      end else if (u_build.issue && u_build.starting && 3'(p) == u_build.run_read_ptr) begin
+        suffix_words[p] <= '0;
+        suffix_records[p] <= '0;
+        suffix_runs[p] <= '0;
+      end else if (u_build.close_run && 4'(3'(3'(p) - u_build.run_read_ptr)) < u_build.run_count) begin
+        suffix_words[p] <= suffix_words[p] + 13'(new_words);
+        suffix_records[p] <= suffix_records[p] + 12'(new_records);
+        suffix_runs[p] <= suffix_runs[p] + 4'd1;
       end
     end
   end
@@ -330,15 +341,12 @@ module psel_build_env
   // invariants of the builder
   always_comb begin
     if (rst_n) begin
-`ifndef SKIP_G_PIPE
       // decision order
       if (decide_valid) `BUILD_CHECK_PIPE(decide_first == fired_last);
       if (decide_valid && total_valid) `BUILD_CHECK_PIPE(total_first == decide_last);
       if (!decide_valid && total_valid) `BUILD_CHECK_PIPE(total_first == fired_last);
       `BUILD_CHECK_PIPE(after_last == (total_valid ? total_last : (decide_valid ? decide_last : fired_last)));
 
-`endif
-`ifndef SKIP_G_REC
       // record stage against the open run
       if (u_build.rec_valid) begin
         `BUILD_CHECK_REC(12'(u_build.rec_run) == appended);
@@ -352,8 +360,6 @@ module psel_build_env
       end
       `BUILD_CHECK_REC(appended <= 12'd2047);
 
-`endif
-`ifndef SKIP_G_QUEUE
       // queues
       `BUILD_CHECK_QUEUE(u_build.cmd_count <= 3'd4);
       `BUILD_CHECK_QUEUE(u_build.cmd_write_ptr == 2'(u_build.cmd_read_ptr + 2'(u_build.cmd_count)));
@@ -368,8 +374,6 @@ module psel_build_env
         end
       end
 
-`endif
-`ifndef SKIP_G_STALL
       // the registered stall leaves room for the record stage and for a decision in this cycle
       `BUILD_CHECK_STALL(5'(u_build.cmd_count) + 5'(u_build.cmd_push) - 5'(u_build.cmd_pop) <= 5'd4);
       `BUILD_CHECK_STALL(5'(u_build.run_count) + 5'(u_build.close_run) - 5'(u_build.issue & u_build.starting) <= 5'd8);
@@ -378,7 +382,6 @@ module psel_build_env
         `BUILD_CHECK_STALL(u_build.cmd_count <= 3'd2);
         `BUILD_CHECK_STALL(u_build.run_count <= 4'd7);
       end
-`ifndef SKIP_ROOM
       if (!u_build.stall) begin
         `BUILD_CHECK_STALL(5'(u_build.cmd_count) + 5'(u_build.new_count) + 5'd2 <= 5'd4 + 5'(u_build.cmd_pop) + 5'(u_build.cmd_direct & (u_build.new_count != '0)));
         `BUILD_CHECK_STALL(5'(u_build.run_count) + 5'(u_build.close_run) + 5'd1 <= 5'd8 + 5'(u_build.issue & u_build.starting));
@@ -386,38 +389,34 @@ module psel_build_env
           `BUILD_CHECK_STALL(10'(u_build.used) + 10'(u_build.word_write) + 10'(predicted_write) <= 10'd256 + 10'(u_build.issue));
         end
       end
-`endif
 
-`endif
-`ifndef SKIP_G_BUF
       // insert buffer
-`ifndef SKIP_SUM
       for (int p = 0; p < 8; p++) begin
         if (4'(3'(3'(p) - u_build.run_read_ptr)) < u_build.run_count) begin
           if (4'(3'(3'(p) - u_build.run_read_ptr)) == u_build.run_count - 4'd1) begin
             `BUILD_CHECK_SUM(suffix_words[p] == 13'(u_build.run_queue[p][12:4]));
             `BUILD_CHECK_SUM(suffix_records[p] == 12'(records_of({u_build.run_queue[p][12:4] - 9'd1, 3'd0} + 12'(u_build.run_queue[p][3:0]))));
+            `BUILD_CHECK_SUM(suffix_runs[p] == 4'd1);
           end else begin
             `BUILD_CHECK_SUM(suffix_words[p] == 13'(u_build.run_queue[p][12:4]) + suffix_words[3'(p + 1)]);
             `BUILD_CHECK_SUM(suffix_records[p] == 12'(records_of({u_build.run_queue[p][12:4] - 9'd1, 3'd0} + 12'(u_build.run_queue[p][3:0]))) + suffix_records[3'(p + 1)]);
+            `BUILD_CHECK_SUM(suffix_runs[p] == 4'd1 + suffix_runs[3'(p + 1)]);
           end
         end
       end
+      if (u_build.run_count != '0) `BUILD_CHECK_SUM(suffix_runs[u_build.run_read_ptr] == u_build.run_count);
       for (int p = 0; p < 8; p++) begin
-        if (4'(3'(3'(p) - u_build.run_read_ptr)) < u_build.run_count) begin
-          `BUILD_CHECK_CAPQ(15'(suffix_records[p]) * 15'd7 <= 15'({suffix_words[p], 3'd0}) + 15'(u_build.run_count - 4'(3'(3'(p) - u_build.run_read_ptr))) * 15'd6);
+        if (step_first || STEP_SLOT == 8 || STEP_SLOT == p) begin
+          `BUILD_CHECK_CAPQ(18'(suffix_records[p]) * 18'd7 <= 18'({suffix_words[p], 3'd0}) + 18'(suffix_runs[p]) * 18'd6);
         end
       end
       `BUILD_CHECK_USED(13'(u_build.used) == (u_build.run_count != '0 ? suffix_words[u_build.run_read_ptr] : 13'd0) + 13'(u_build.fetch_left) + 13'(appended[11:3]));
-`endif
       `BUILD_CHECK_BUF(u_build.used <= 9'd256);
       if (u_build.fetch_left != '0) begin
         `BUILD_CHECK_BUF(u_build.fetch_tail >= 4'd1 && u_build.fetch_tail <= 4'd8);
         `BUILD_CHECK_BUF(u_build.fetch_left <= 9'd255);
       end
 
-`endif
-`ifndef SKIP_G_HOLD
       // words on hand
       `BUILD_CHECK_HOLD(3'(u_build.hold_count) + 3'(u_build.pending) <= 3'd3);
       for (int i = 0; i < 3; i++) begin
@@ -441,7 +440,6 @@ module psel_build_env
       end
       `BUILD_CHECK_HOLD(open_bytes == '0);
 
-`endif
 `ifdef CHECK_OWED
       `BUILD_CHECK_OWED(owed == 14'(owed_state));
 

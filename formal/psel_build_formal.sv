@@ -3,6 +3,7 @@ module psel_build_formal
 #(
   parameter int OWED_MAX = 400,
   parameter int STEP_CASE = 8,
+  parameter int STEP_SLOT = 8,
   parameter bit STEP_PIPE = 1,
   parameter bit STEP_REC = 1,
   parameter bit STEP_QUEUE = 1,
@@ -57,6 +58,7 @@ module psel_build_formal
   psel_build_env #(
     .OWED_MAX(OWED_MAX),
     .STEP_CASE(STEP_CASE),
+    .STEP_SLOT(STEP_SLOT),
     .STEP_PIPE(STEP_PIPE),
     .STEP_REC(STEP_REC),
     .STEP_QUEUE(STEP_QUEUE),

@@ -6,6 +6,7 @@
 `define LEAD_CHECK_HEAD(e) if (step_first) assume (e); else if (STEP_HEAD) assert (e)
 `define LEAD_CHECK_LEAD(e) if (step_first) assume (e); else if (STEP_LEAD) assert (e)
 `define LEAD_CHECK_FLIGHT(e) if (step_first) assume (e); else if (STEP_FLIGHT) assert (e)
+`define LEAD_CHECK_FLOW(e) if (step_first) assume (e); else if (STEP_FLOW) assert (e)
 `define LEAD_CHECK_BOUND(e) if (step_first) assume (e); else if (STEP_BOUND) assert (e)
 `elsif LEAD_IMPLY
 `define LEAD_CHECK_CREDIT(e) if (STEP_CREDIT) assert (e); else assume (e)
@@ -15,6 +16,7 @@
 `define LEAD_CHECK_HEAD(e) if (STEP_HEAD) assert (e); else assume (e)
 `define LEAD_CHECK_LEAD(e) if (STEP_LEAD) assert (e); else assume (e)
 `define LEAD_CHECK_FLIGHT(e) if (STEP_FLIGHT) assert (e); else assume (e)
+`define LEAD_CHECK_FLOW(e) if (STEP_FLOW) assert (e); else assume (e)
 `define LEAD_CHECK_BOUND(e) if (STEP_BOUND) assert (e); else assume (e)
 `else
 `define LEAD_CHECK_CREDIT(e) assert (e)
@@ -24,6 +26,7 @@
 `define LEAD_CHECK_HEAD(e) assert (e)
 `define LEAD_CHECK_LEAD(e) assert (e)
 `define LEAD_CHECK_FLIGHT(e) assert (e)
+`define LEAD_CHECK_FLOW(e) assert (e)
 `define LEAD_CHECK_BOUND(e) assert (e)
 `endif
 
@@ -34,7 +37,6 @@ module psel_lead_formal
   parameter int LEAD_BOUND = 313,
   parameter int OWED_MAX = 305,
   parameter int STEP_CASE = 16,
-  parameter int STEP_RING = 32,
   parameter bit STEP_CREDIT = 1,
   parameter bit STEP_CODE = 1,
   parameter bit STEP_SLOT = 1,
@@ -42,6 +44,7 @@ module psel_lead_formal
   parameter bit STEP_HEAD = 1,
   parameter bit STEP_LEAD = 1,
   parameter bit STEP_FLIGHT = 1,
+  parameter bit STEP_FLOW = 1,
   parameter bit STEP_BOUND = 1
 ) (
   input  logic clk,
@@ -326,15 +329,19 @@ module psel_lead_formal
     end
   end
 
-  // what the commands on their way call for, kept as a count
-  logic [13:0] in_flight;
+  // what the commands on their way call for, kept as counts in the builder and in the collector
+  logic [13:0] in_builder;
+  logic [13:0] in_collector;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= '0;
+      in_builder <= '0;
+      in_collector <= '0;
     end else begin
-      in_flight <= in_flight + (u_env.u_build.close_run ? 14'(records_of(u_env.u_build.insert_len)) : 14'd0)
-                   - (u_collect.taken[CMD_LANE] ? 14'(demand(u_collect.lane_data[CMD_LANE])) : 14'd0);
+      in_builder <= in_builder + (u_env.u_build.close_run ? 14'(records_of(u_env.u_build.insert_len)) : 14'd0)
+                    - (u_env.u_build.cmd_valid ? 14'(output_demand) : 14'd0);
+      in_collector <= in_collector + (u_env.u_build.cmd_valid ? 14'(output_demand) : 14'd0)
+                      - (u_collect.taken[CMD_LANE] ? 14'(demand(u_collect.lane_data[CMD_LANE])) : 14'd0);
     end
   end
 
@@ -343,15 +350,15 @@ module psel_lead_formal
   logic [4:0] lit_out;
   logic [8:0] head_demand;
 
+  logic [13:0] builder_demand;
+  logic [13:0] collector_demand;
+
   always_comb begin
-    pending_demand = (u_env.u_build.cmd_count != '0 ? queue_suffix[u_env.u_build.cmd_read_ptr] : 14'd0) +
-                     (u_collect.g_lane[CMD_LANE].u_fifo.count != '0 ? fifo_suffix[u_collect.g_lane[CMD_LANE].u_fifo.read_ptr] : 14'd0);
-    if (u_env.u_build.cmd_valid) begin
-      pending_demand = pending_demand + 14'(output_demand);
-    end
-    if (u_collect.c0_valid[CMD_LANE]) begin
-      pending_demand = pending_demand + 14'(c0_demand);
-    end
+    builder_demand = (u_env.u_build.cmd_count != '0 ? queue_suffix[u_env.u_build.cmd_read_ptr] : 14'd0) +
+                     (u_env.u_build.cmd_valid ? 14'(output_demand) : 14'd0);
+    collector_demand = (u_collect.g_lane[CMD_LANE].u_fifo.count != '0 ? fifo_suffix[u_collect.g_lane[CMD_LANE].u_fifo.read_ptr] : 14'd0) +
+                       (u_collect.c0_valid[CMD_LANE] ? 14'(c0_demand) : 14'd0);
+    pending_demand = builder_demand + collector_demand;
     head_demand = u_collect.fifo_empty[CMD_LANE] ? c0_demand : fifo_demand[u_collect.g_lane[CMD_LANE].u_fifo.read_ptr];
     lit_out = 5'(u_env.u_build.lit_valid) + 5'(u_collect.c0_valid[LIT_LANE]) + 5'(u_collect.g_lane[LIT_LANE].u_fifo.count);
   end
@@ -360,10 +367,7 @@ module psel_lead_formal
   // the step's first cycle split by how the command records move, for the solver
   always_comb begin
     if (step_first && STEP_CASE < 16) begin
-      assume ({u_collect.taken[CMD_LANE], u_env.u_build.close_run, u_env.u_build.cmd_send, u_collect.fifo_push[CMD_LANE]} == 4'(STEP_CASE));
-    end
-    if (step_first && STEP_RING < 32) begin
-      assume ({u_env.u_build.cmd_read_ptr, u_collect.g_lane[CMD_LANE].u_fifo.read_ptr} == 5'(STEP_RING));
+      assume ({u_collect.taken[CMD_LANE], u_env.u_build.close_run, u_env.u_build.cmd_send, u_env.u_build.cmd_valid} == 4'(STEP_CASE));
     end
   end
 `endif
@@ -421,8 +425,9 @@ module psel_lead_formal
       if (u_collect.lane_valid[CMD_LANE]) `LEAD_CHECK_HEAD(head_demand == demand(u_collect.lane_data[CMD_LANE]));
 
       // the lead is what the closed runs owe, less what the commands still on their way call for
-      `LEAD_CHECK_FLIGHT(in_flight == pending_demand);
-      `LEAD_CHECK_LEAD(lead == u_env.owed + 14'(lit_out) - in_flight);
+      `LEAD_CHECK_FLIGHT(in_builder == builder_demand);
+      `LEAD_CHECK_FLOW(in_collector == collector_demand);
+      `LEAD_CHECK_LEAD(lead == u_env.owed + 14'(lit_out) - in_builder - in_collector);
       `LEAD_CHECK_BOUND(lead <= 14'(LEAD_BOUND));
     end
   end

@@ -22,7 +22,7 @@ BUILD_FILES = ["formal/psel_sram_free.v", "rtl/psel_pkg.sv", "rtl/psel_cmdbuild.
 LEAD_FILES = ["formal/psel_sram_free.v", "rtl/psel_pkg.sv", "rtl/psel_lane_fifo.sv", "rtl/psel_collect.sv",
               "rtl/psel_cmdbuild.sv", "formal/psel_build_env.sv", "formal/psel_lead.sv"]
 BUILD_GROUPS = ["PIPE", "REC", "QUEUE", "STALL", "BUF", "HOLD", "SUM", "USED", "OWED", "CAPQ", "CAP", "CAPB"]
-LEAD_GROUPS = ["CREDIT", "CODE", "SLOT", "SUFFIX", "HEAD", "FLIGHT", "LEAD", "BOUND"]
+LEAD_GROUPS = ["CREDIT", "CODE", "SLOT", "SUFFIX", "HEAD", "FLIGHT", "FLOW", "LEAD", "BOUND"]
 LEAD_IMPLIED = ["CODE", "HEAD", "BOUND"]
 
 
@@ -47,11 +47,13 @@ def tasks(lead_bound, owed_max):
             extra = ["-D", "SKIP_CAP", "-D", "SKIP_CAPB"]
             # the records owed are checked once for each combination of a run closing, a run starting to be read
             # and a record leaving, which together cover every step
-            cases = range(8) if group == "OWED" else [8]
+            # the queued runs' capacity is checked slot by slot
+            cases = range(8) if group in ("OWED", "CAPQ") else [8]
+            key = "STEP_SLOT" if group == "CAPQ" else "STEP_CASE"
             for case in cases:
                 name = f"builder_{group.lower()}" + (f"_{case}" if case < 8 else "")
                 result.append(task(name, "build", "bmc", 2, common + ["-D", "BUILD_STEP", "-D", "BUILD_FREE"] + extra,
-                                   owed + selected + [("STEP_CASE", case)], "PASS"))
+                                   owed + selected + [(key, case)], "PASS"))
     # only the bound needs the records owed; the other tasks leave them out
     lead_common = ["-D", "BUILD_ASSUMED"]
     owed_common = ["-D", "BUILD_ASSUMED", "-D", "CHECK_OWED"]
@@ -65,8 +67,8 @@ def tasks(lead_bound, owed_max):
                                defines + ["-D", "LEAD_IMPLY", "-D", "LEAD_FREE"], lead_params + selected, "PASS"))
         else:
             # the commands on their way are checked once for each combination of a command taken, a run closing,
-            # a command leaving the builder and one entering the lane FIFO, which together cover every step
-            cases = range(16) if group == "FLIGHT" else [16]
+            # a command sent and one leaving the builder, which together cover every step
+            cases = range(16) if group in ("FLIGHT", "FLOW") else [16]
             for case in cases:
                 name = f"lead_{group.lower()}" + (f"_{case}" if case < 16 else "")
                 result.append(task(name, "lead", "bmc", 2, lead_common + ["-D", "LEAD_STEP", "-D", "LEAD_FREE"],
