@@ -246,8 +246,10 @@ that answers it.
    * - south link storage (S5)
      - bound kept in the specification, corrected to a lead of 305 and a
        storage of 595 records; worst-case run on all six engines against a
-       coder of exactly that storage (eb7a3b1)
-     - verification.rst, South link storage
+       coder of exactly that storage (eb7a3b1); then a lead of 313 proved
+       for every input, 307 reached by a directed case, and a coder of 607
+       records derived (release 1.2)
+     - verification.rst, South link storage; formal.rst
    * - reset after a table load
      - core resets at gaps 0 to 4 behind a load's last word, checked
        against the rule now stated by edge (eb7a3b1)

@@ -289,6 +289,36 @@ every engine for every seed tried, and the second sequence reaches 305 with
 seed 9, which the run therefore takes. No stimulus was found that goes
 beyond 305, but the figure is measured, not proved.
 
+Release 1.2 replaces both measured figures. ``make formal`` proves a lead of
+at most 313 records for every input (runs/formal.rst). The directed case
+``leadmax`` (``tests/cases/top/leadmax``, written by model/gen_cases.py, in
+the ``+test=lit2copy`` run) plays a run of 196 to 210 literals, three runs of
+8 and a run of 2,048 on each link, with the coder holding its credits until
+the long run has closed and then returning one. The links differ by one
+literal record in the first run, because with identical streams every beat
+paired an engine's command with its own literal record. The plan completes at
+engines 0, 1, 2 and 5, each with a lead of exactly 307 after the beat that
+brings the long run's command; engines 3 and 4 reach 306. The testbench now
+judges the lead once a beat is in, as the proof counts it, against 313 in
+every run, and checks 307 where the plan completes. Setting the planned
+figure to 308 fails at the four engines.
+
+The coder model holds 607 records per engine, the figure that the
+specification derives from the bound. After the long run, 400 copies back to
+back keep command records arriving while the coder waits; the storage peaks
+at 600 records on every engine, and the link never stops. The workload with
+the coder model on at 607 passes at 7.5 GB/s with at most 22 records held.
+One run by hand with ``+coder_records=N`` in the sign-off's Verilator build::
+
+    N = 600: BENCH PASS, storage 600 of 600 on every engine
+    N = 599: ERROR at edge 46560 (lit2copy): coder deadlock: engine 2 holds 599 records (307 commands, 292 literal records), its oldest command waits for 1
+
+The storage sequence of the same run reaches 595 records and leads of 302 to
+304. The 607 records are not reached, since the lead of 313 is not.
+``signoff run --only lock,design,bench,coverage,mutants`` on the top passed
+with the new bench at a1aabf2: bench 16 of 16, mutants 28 of 30 (20 of 20 in
+control logic), the same survivors as before.
+
 Core reset behind a table load
 ------------------------------
 

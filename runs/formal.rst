@@ -1,0 +1,117 @@
+Lead proof
+==========
+
+The south link's lead bound (*PSEL interface*, Lead bound) took three
+formulations before the checker closed every step. Each ran on the command
+builder and the collector, cut as the specification states, with the
+property that the lead never exceeds the bound.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - method
+     - result
+   * - F1
+     - all invariants in one k-induction (depth 3, then 1), SMT solver
+     - the base passed; the induction step ran 20 minutes without an answer
+       and was stopped
+   * - F2
+     - the same invariants, one induction step checked group by group
+     - the decision order, record stage, queue, stall, buffer and hold
+       groups passed in seconds; the group of the record stage found a gap
+       in the first invariants, and the lead's accounting found another:
+       a full command queue with a push and a pop in one cycle, which the
+       stall excludes but the invariants did not, so an invariant now says
+       that the queue holds at most two commands while the record stage is
+       busy; the sums over the run queue's ring, the records owed and the
+       lead's accounting stayed undecided after 15 minutes
+   * - F3
+     - sums kept from each slot to the tail beside the queues, the demand
+       of every command kept beside it, the commands on their way counted
+       apart in the builder and the collector, the slowest steps split by
+       the events that change them or by slot, and ABC's ``bmc3`` as the
+       solver
+     - every task passes; the bound at 312 fails
+
+Run
+---
+
+``make formal FORMAL_JOBS=6`` at 77088f4, outside CI because it takes
+longer than five minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tasks
+     - expected
+     - result
+   * - builder: base from reset, 8 step groups, the records owed in 8
+       event cases, the queued runs' capacity in 8 slots, 2 capacity facts
+     - 27 PASS
+     - 27 PASS
+   * - lead: base from reset, credits, the record stage's demand, the
+       demand of each slot and of the queue sums, the lane's head, the
+       commands in the builder and in the collector in 16 event cases each,
+       the lead, the bound of 313
+     - 40 PASS
+     - 40 PASS
+   * - lead: the bound at 312
+     - FAIL
+     - FAIL
+
+::
+
+    PASS  lead_bound             expected PASS got PASS       16.5 s
+    PASS  lead_bound_below       expected FAIL got FAIL       17.8 s  failed: _witness_.check_7750
+    formal: PASS, 68 tasks, lead bound 313, owed bound 305, 365 s with 6 jobs
+
+The failing task's counterexample is one state in which every invariant
+holds, the lane's credits hold 8 records, closed runs owe 305 and no
+command is on its way, so the lead is 313. It is a counterexample to the
+bound's induction, not a trace from reset: a trace would need more than
+2,100 cycles (the long run alone takes 2,048 decisions), which a bounded
+search from reset does not reach. The directed case ``leadmax`` was
+therefore built from the specification's sequence and not from the
+checker's state, and it reaches 307, not 313 (runs/verification.rst,
+South link storage). Whether a lead between 308 and 313 can be reached is
+open.
+
+Strengthening invariants
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - invariant
+     - reason
+   * - the decide and total stages' first and last flags follow the last
+       decision
+     - the model generates positions in stream order, so a first position
+       always follows a last one
+   * - the record stage's run length equals the open run's literals
+     - the record stage holds the decision of the cycle before
+   * - queue pointers and counts agree, and the run queue's entries hold
+       1 to 256 words with a tail of 1 to 8 bytes
+     - the builder's queues never wrap past their depth
+   * - with the stall low, the queues and the buffer have room for the
+       record stage and one more decision; with the record stage busy, the
+       command queue holds at most two records and the run queue seven runs
+     - the stall is registered and looks one decision ahead
+   * - the buffer's words equal the queued runs' words, the rest of the run
+       being read and the open run's full words
+     - every word written is read once
+   * - the words on hand hold 1 to 8 bytes, 8 unless a run ends there, and a
+       run being read has its last word unread
+     - a run's records are seven bytes except the last
+   * - the ghost count of records owed equals the records of the runs on
+       hand and in the run queue
+     - a closed run adds ceil(n / 7), and each record sent takes one
+   * - the demand kept beside each command record equals the demand of its
+       insert length
+     - the demand moves with the record
+   * - every lane's credits, records and returns in flight add up to 8
+     - each lane has eight credits
