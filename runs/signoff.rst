@@ -417,3 +417,45 @@ against 196.21 mW at full load, 7.70%. Flat timing gave the figures of R8
 (runs/layout.rst), and the budget check the table of R8 in
 runs/budget_use.rst, with the worst setup use 82.8% (``scan_en``, u_eng5).
 The top's picture in runs/ is of this layout (the same DEF as R8).
+
+REL12: release 1.2
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once, without a stop, from a
+clean checkout of commit a1aabf2 with ``build/`` empty, in 85 minutes
+(01:17 to 02:42). The RTL, constraints and layout scripts are those of
+release 1.1, and both levels came out with the same DEF as a build of
+9fe4a33 made the same night. The release changes the top's testbench (the
+``leadmax`` case, the lead judged per beat against 313, the coder model at
+607 records), so the top's bench, gate-level runs, coverage and mutants ran
+again::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=74.757 period_ns=0.8 setup_slack_ns=0.022744 hold_slack_ns=0.008943 ...
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  coverage     3 of 3 items passed, 188 s
+    PASS  mutants      2 of 2 items passed, 789 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=7.5 bench_latency_cycles=15 ... power_mw=475.86 period_ns=0.8 setup_slack_ns=0.033648 hold_slack_ns=0.005892 ...
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 22 s, 66286 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 10 s, 138916 physical cells deleted
+    worst          16.36          28.45         4096.75         28.45          191.64         6.89          5530.75         6.89
+    PORT BUDGETS PASS
+    pass subsystem (6 engines) SLVT share        15.0%  at most 32%
+    POWER PASS: idle standard-cell power is 7.70% of full load, within 15%
+    pass VDD: 0.383% (psel_engine) + 1.768% (psel_top) = 2.151% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.133% (psel_top) = 1.513% (at most 3.0%)
+    HANDOFF PASS: 30 views of 2 levels at a1aabf2 (clean), manifest build/handoff/manifest.json
+    COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
+
+The top's mutants are 28 of 30 (20 of 20 in control logic), with the same
+two survivors, and its coverage 100% of lines and 99.11% of branches. The
+budget table is that of R8 (runs/budget_use.rst), worst setup use 82.8%
+(``scan_en``, u_eng5). The lead proof is not part of the release command;
+``make formal`` passed at 77088f4 (runs/formal.rst), whose changes touch
+only formal/.
