@@ -23,8 +23,8 @@ psel_top,excepted_endpoints,114
 psel_top,exceptions,3
 psel_top,hold_slack_ns,0.005892
 psel_top,period_ns,0.8
-psel_top,power_mw,475.963
+psel_top,power_mw,475.862
 psel_top,setup_slack_ns,0.033648
 psel_top,synth_cells,35227
-psel_top,timed_endpoints,78931
+psel_top,timed_endpoints,78936
 psel_top,wire_length_um,825768
