@@ -460,7 +460,7 @@ budget table is that of R8 (runs/budget_use.rst), worst setup use 82.8%
 ``make formal`` passed at 77088f4 (runs/formal.rst), whose changes touch
 only formal/.
 
-``make record`` then ran on the release's build folder (03:00 to 03:52)
+``make record`` then ran on the release's build folder (02:45 to 03:52)
 and rewrote runs/signoff.csv from whole runs of both levels. The top's power
 line now comes from a run with the engine's report, 475.862 mW in place of
 release 1.0's 475.963 mW, and its count of timed endpoints is 78,936::
