@@ -22,9 +22,10 @@
 # top/storage        on every link long literal runs, some after short runs, each followed by
 #                    copies of length 2 back to back
 # top/reload         a full load, then a context map load, for a core reset behind a load's last word
-# top/leadmax        the lead plan on every link: a long run and three runs of 8, each closed by a
-#                    copy, then a run of 2,048 that fills the insert buffer and ends by itself,
-#                    followed by copies back to back
+# top/leadmax        the two lead plans, each on three links: a long run and runs of 8, each closed
+#                    by a copy, then a run that fills the insert buffer, followed by copies back to
+#                    back. the bound plan closes ten runs of 8 and a run of 1,992 by a copy, the
+#                    storage plan three runs of 8 and a run of 2,048 that ends by itself
 
 import random
 import sys
@@ -1925,13 +1926,21 @@ def long_run_stream(b, short_runs, run, copies):
     b.literal()
 
 
-# the lead plan: a long run closed by a copy while its literal records flow, then three runs of 8
-# closed by copies and a run that ends by itself at 2,048. the long runs differ by a literal record
-# from link to link, because with one length everywhere each beat takes an engine's command and
-# literal lanes together, and the full run's command never arrives ahead of the next literal record.
-# the copies behind the full run keep the command lane busy while the coder waits for its literals
-LEAD_RUNS = (210, 203, 196, 210, 203, 196)
-LEAD_SHORT_RUNS = (8, 8, 8)
+# the lead plans: a long run P closed by a copy while its literal records flow, then runs of 8 closed by
+# copies and a run D that fills the insert buffer. the bound plan takes the lead to the proved bound: ten
+# runs of 8, three of them in the words on hand and seven queued in the insert buffer, and D of 1,992
+# literals (249 words) closed by a copy, so that the buffer's 256 words hold eight closed runs. the
+# storage plan takes the coder's storage to its derived figure: three runs of 8 on hand and D of 2,048
+# that fills the buffer alone and ends by itself. the long runs differ by a literal record from link
+# to link, because with one length everywhere each beat takes an engine's command and literal lanes
+# together, and D's command never arrives ahead of the next literal record. the copies behind D keep
+# the command lane busy while the coder waits for D's literals
+BOUND_PLAN = 0
+STORAGE_PLAN = 1
+LEAD_PLANS = (BOUND_PLAN, STORAGE_PLAN, BOUND_PLAN, STORAGE_PLAN, BOUND_PLAN, STORAGE_PLAN)
+LEAD_RUNS = (410, 203, 448, 210, 451, 196)
+LEAD_SHORT_RUNS = {BOUND_PLAN: (8,) * 10, STORAGE_PLAN: (8,) * 3}
+LEAD_FULL_RUNS = {BOUND_PLAN: 1992, STORAGE_PLAN: m.RUN_LIMIT}
 LEAD_COPIES = 400
 
 
@@ -1945,18 +1954,24 @@ def lead_case(tables, load_all):
     params = [link_params(rng, link) for link in range(m.LINKS)]
     links = []
     for link in range(m.LINKS):
+        plan = LEAD_PLANS[link]
         c = Collector()
         c.add(build(tables, params[link], rng,
-                    lambda b: long_run_stream(b, (LEAD_RUNS[link],) + LEAD_SHORT_RUNS, m.RUN_LIMIT, LEAD_COPIES)))
+                    lambda b: long_run_stream(b, (LEAD_RUNS[link],) + LEAD_SHORT_RUNS[plan], LEAD_FULL_RUNS[plan],
+                                              LEAD_COPIES)))
         links.append(c)
-    expectations = run_top_case("leadmax", registers_for(params), load_all, links, {"meta_end": 6},
-                                "the lead plan: a long run, runs of 8, a full insert buffer, then copies (S5)")
+    expectations = run_top_case("leadmax", registers_for(params), load_all, links, {"meta_end": 3},
+                                "the lead plans: a long run, runs of 8, a full insert buffer, then copies (S5)")
     for link, expected in enumerate(expectations):
-        fields = [m.unpack_record(record) for record in expected.commands[1:6]]
+        plan = LEAD_PLANS[link]
+        closes = 1 + len(LEAD_SHORT_RUNS[plan])
+        fields = [m.unpack_record(record) for record in expected.commands[1:closes + 2]]
         kinds = [f["kind"] for f in fields]
         runs = [insert_run(f) for f in fields]
-        plan = [LEAD_RUNS[link], *LEAD_SHORT_RUNS, m.RUN_LIMIT]
-        if kinds != [m.KIND_COPY] * 4 + [m.KIND_END] or fields[4]["stream_end"] or runs != plan:
+        full = LEAD_FULL_RUNS[plan]
+        last_kind = m.KIND_END if full == m.RUN_LIMIT else m.KIND_COPY
+        wanted = [LEAD_RUNS[link], *LEAD_SHORT_RUNS[plan], full]
+        if kinds != [m.KIND_COPY] * closes + [last_kind] or fields[-1].get("stream_end", 0) or runs != wanted:
             raise CaseError(f"top/leadmax: link {link} closes runs of {runs}, not the lead plan")
 
 
