@@ -174,13 +174,16 @@ recorded in runs/.
      - serious
      - None in the design. The specification bounds the lead at 313
        literal records per engine, proved for every input, and derives the
-       607 records that a coder which decodes a command only with its
+       600 records that a coder which decodes a command only with its
        literals must keep. The figures given before, 305 and 595, were the
-       largest the storage runs reached; the directed case ``leadmax``
-       reaches 307 and 600, and the bound of 313 is not shown to be reached.
+       largest that the storage runs reached. The bound needs ten runs of
+       8 and a run of 1,992 closed behind a long run, with the round robin
+       stopping at the engine's command lane, and the storage needs a run
+       of 2,048 behind three runs of 8; no storage sequence made either.
+       The directed case ``leadmax`` reaches both, 313 and 600.
      - ``make formal`` (the bound, and the same check failing at 312);
        ``top:lit2copy``, the storage sequence and the ``leadmax`` case on all
-       six engines against a coder model of 607 records; the lead is
+       six engines against a coder model of 600 records; the lead is
        checked in every run of the top, and ``make lead-assume`` holds the
        design to the proof's rules in every run
    * - S6

@@ -519,14 +519,14 @@ at most 31) when the core reset ends. The coder must meet these rules
 - it takes a command's literals as the next ceil(n / 7) literal records of
   the same engine,
 - when it cannot decode a command before the command's literals, it keeps
-  607 records for each engine, besides the beats that its credits cover.
+  600 records for each engine, besides the beats that its credits cover.
 
 The command lane of an engine can run up to 313 literal records ahead of its
 literal lane, a bound proved for every input (*PSEL interface*, Lead bound).
-The coder's 607 records follow from that bound and the collector's packing
-rule; they are derived, not proved. The testbench's directed case reaches a
-lead of 307 and a storage of 600 records, and with 599 records its coder
-model stops the link.
+The testbench's directed case reaches that lead. The coder's 600 records
+follow from the storage that the proof covers and the collector's packing
+rule; they are derived, not proved. The directed case needs all 600, and
+with 599 records the testbench's coder model stops the link.
 
 Scan
 ----

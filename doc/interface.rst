@@ -778,7 +778,8 @@ The collector does not hold the command lane of an engine back for its
 literal lane. The lead of an engine at the coder is the number of literal
 records that the commands received so far call for, less the literal records
 received so far. It never exceeds 313 records, for every input (see Lead
-bound). The largest lead reached, by the directed case ``leadmax``, is 307.
+bound). The bound is reached: the directed case ``leadmax`` takes an engine's
+lead to 313.
 
 Lead bound
 ^^^^^^^^^^
@@ -810,26 +811,31 @@ owe at most (2,072 + 6 x 11) / 7 = 305.4, that is 305 records. With the 8
 records on the lane's credits the lead is at most 313. Commands still on
 their way to the coder only lower it.
 
-The sequence below reaches 307 at an engine, with the coder returning one
+The sequence below reaches 313 at an engine, with the coder returning one
 credit at a time:
 
-#. A run of at least 56 literals closes with a copy, and its command reaches
-   the coder.
-#. Three runs of 8 literals each (one word and two records each) close with
-   copies, and their commands reach the coder.
-#. The coder returns no credit. The literal lane stops with 8 records of the
-   first run on its credits and the three words of the short runs in the
-   hold registers.
-#. A run of 2,048 literals (256 words, 293 records) fills the insert buffer
-   and closes by itself.
-#. The coder returns one credit, and the beat carries that run's command as
-   its fourth record, ahead of the engine's literal lane in the round robin.
+#. A long run P closes with a copy, and its command reaches the coder. P
+   must be long enough that more than 8 of its records are still to come
+   when the last run of 8 closes (the directed case uses 410 to 451
+   literals).
+#. Ten runs of 8 literals each (one word and two records each) close with
+   copies, and their commands reach the coder. The last of them closes once
+   the second run of 8 has gone to the words on hand, with the run queue
+   then holding eight runs, and its command reaches the coder in a beat that
+   also takes one of P's literal records.
+#. The coder returns no credit. The literal lane stops with the last 8
+   records of P on its credits, the words of the first three runs of 8 in
+   the hold registers and the other seven runs of 8 queued in the insert
+   buffer.
+#. A run D of 1,992 literals (249 words, 285 records) fills the rest of the
+   insert buffer and closes with a copy, the eighth queued run.
+#. The coder returns one credit, and the beat carries D's command as its
+   fourth record, ahead of the engine's literal lane in the round robin.
 
-The lead after that beat is 8 + 6 + 293 = 307. A lead above 307 needs the
-commands of two or more closed runs in the insert buffer to reach the coder
-while the literal lane holds its records, and the round robin then takes a
-literal record with every further command. The bound of 313 does not use
-that argument, and whether 308 to 313 can be reached is not known.
+The lead after that beat is 8 + 6 + 14 + 285 = 313, the bound. D's command
+must be the last record of its beat, and no beat after the last run of 8
+may end on the engine's command lane: such a beat lets the next one start
+with the literal lane, which takes one of P's records first and leaves 312.
 
 The bound is proved with SymbiYosys (``make formal``) on the command
 builder and the collector, as a one-step induction checked group by group:
@@ -865,17 +871,29 @@ The testbench's checker for these rules is bound into the RTL and runs with
 every run of the top testbench (``make lead-assume``).
 
 A coder that decodes a command only once all its literal records are in
-must keep, for each engine and besides the beats that its credits cover, the
-waiting command, up to 293 of its literal records, and the command-lane
-records that arrive while it waits for at most 313 literal records. With the
-collector's packing (round robin, at most one record of a lane per beat) at
-most one command-lane record arrives for each literal record while the
-literal lane keeps a record at the packer, which gives 1 + 293 + 313 = 607
-records. This figure is derived from the proved lead and the packing rule,
-not proved for every input: the proof does not cover the literal lane
-running dry while the command lane keeps sending. With less storage the link
-stops for good once a command waits for a literal record that the coder has
-no room to take.
+must keep, for each engine and besides the beats that its credits cover,
+600 records. While a command X waits for its literal records, the coder
+holds X, the literal records of X received so far and the commands received
+behind X. Let L be the lead when X arrives, X's own records included. Those
+L literal records arrive before X's last one, and the round robin delivers
+at most one command-lane record of the engine for each of them while the
+literal lane keeps a record at the packer: a beat that ends on the command
+lane starts the next beat with the literal lane. So the coder holds at most
+r + L records, r being X's record count. When X arrives, its words and the
+words of older runs not yet sent lie in the 259 words of the insert buffer
+and the words on hand, and at most 8 older records are on the lane's
+credits. A word holds at most 2 records, and a run of w words at most
+ceil(8w / 7), so r + L is at most 2 ceil(8w / 7) + 8 + 2 (259 - w) for X of
+w words. That is 600 for w from 253 to 256 (for 256: 2 x 293 + 8 + 6) and
+less for shorter runs; with some of X's records already on the credits,
+older records are no longer in the engine and the sum is at most 593. This
+figure is derived from properties that ``make formal`` proves (the storage,
+its word and run counts and the records owed) and from the packing rule,
+which is not proved: the proof does not cover the literal lane running dry
+while the command lane keeps sending. The directed case ``leadmax`` needs
+the 600 records (X of 2,048 literals and a lead of 307), and with 599 the
+link stops for good once a command waits for a literal record that the
+coder has no room to take.
 
 Register file
 -------------

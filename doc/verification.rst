@@ -160,7 +160,9 @@ events that change it, or slot by slot, which together cover every cycle. The bu
 invariants are proved with credits returned in any pattern and then assumed
 in the collector's tasks. The task with the bound at 312 must fail, and it
 does, with a state in which the lane's credits hold 8 records and closed
-runs owe 305.
+runs owe 305. That state is an induction counterexample, not a trace from
+reset; the top testbench's directed case ``leadmax`` reaches it from reset
+and checks a lead of 313 at the engines where its plan completes.
 
 ``make lead-assume`` runs every run of the top testbench with checkers
 bound into the RTL (``formal/psel_lead_assume.sv``) that hold the design to

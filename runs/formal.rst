@@ -73,12 +73,13 @@ The failing task's counterexample is one state in which every invariant
 holds, the lane's credits hold 8 records, closed runs owe 305 and no
 command is on its way, so the lead is 313. It is a counterexample to the
 bound's induction, not a trace from reset: a trace would need more than
-2,100 cycles (the long run alone takes 2,048 decisions), which a bounded
-search from reset does not reach. The directed case ``leadmax`` was
-therefore built from the specification's sequence and not from the
-checker's state, and it reaches 307, not 313 (runs/verification.rst,
-South link storage). Whether a lead between 308 and 313 can be reached is
-open.
+2,100 cycles (the runs in the insert buffer alone take about 2,070
+decisions), which a bounded search from reset does not reach. The directed
+case ``leadmax`` was therefore built to reach that state from reset in the
+top testbench: 8 records of a long run on the credits, three runs of 8 on
+hand, seven runs of 8 and a run of 1,992 queued in the insert buffer, all
+with their commands at the coder. It reaches a lead of 313 at two engines
+(runs/verification.rst, South link storage), so the bound is tight.
 
 Strengthening invariants
 ------------------------

@@ -292,32 +292,80 @@ beyond 305, but the figure is measured, not proved.
 Release 1.2 replaces both measured figures. ``make formal`` proves a lead of
 at most 313 records for every input (runs/formal.rst). The directed case
 ``leadmax`` (``tests/cases/top/leadmax``, written by model/gen_cases.py, in
-the ``+test=lit2copy`` run) plays a run of 196 to 210 literals, three runs of
-8 and a run of 2,048 on each link, with the coder holding its credits until
-the long run has closed and then returning one. The links differ by one
-literal record in the first run, because with identical streams every beat
-paired an engine's command with its own literal record. The plan completes at
-engines 0, 1, 2 and 5, each with a lead of exactly 307 after the beat that
-brings the long run's command; engines 3 and 4 reach 306. The testbench now
-judges the lead once a beat is in, as the proof counts it, against 313 in
-every run, and checks 307 where the plan completes. Setting the planned
-figure to 308 fails at the four engines.
+the ``+test=lit2copy`` run) first played a run of 196 to 210 literals, three
+runs of 8 and a run of 2,048 on each link, and reached 307 at four engines
+(a1aabf2). It now plays two plans, each on three links, with the coder
+holding its credits until the long run D has closed and then returning one:
 
-The coder model holds 607 records per engine, the figure that the
-specification derives from the bound. After the long run, 400 copies back to
-back keep command records arriving while the coder waits; the storage peaks
-at 600 records on every engine, and the link never stops. The workload with
-the coder model on at 607 passes at 7.5 GB/s with at most 22 records held.
-One run by hand with ``+coder_records=N`` in the sign-off's Verilator build::
+- the bound plan: a run P of 410 to 451 literals, ten runs of 8 and D of
+  1,992 literals closed by a copy, for 8 + 6 + 14 + 285 = 313;
+- the storage plan: P of 196 to 210 literals, three runs of 8 and D of
+  2,048 that ends by itself, for 8 + 6 + 293 = 307; 400 copies behind D
+  then keep command records arriving while D's command waits at the coder.
 
-    N = 600: BENCH PASS, storage 600 of 600 on every engine
-    N = 599: ERROR at edge 46560 (lit2copy): coder deadlock: engine 2 holds 599 records (307 commands, 292 literal records), its oldest command waits for 1
+The first runs of the bound plan reached 311 and 312: the last run of 8
+closes only once the second has gone to the words on hand, and when its
+command came in a beat that ended on the engine's command lane, the next
+beat started with the literal lane and took one of P's records first. The
+lengths of P set which lane the round robin stands at when the engines
+stop; of 16 sets of lengths tried, 410, 448 and 451 reach 313 at two
+engines, and the case keeps them. The lengths differ from link to link,
+because with identical streams every beat paired an engine's command with
+its own literal record.
+
+The ``+test=lit2copy`` run at 7f8e8ee, which brought the two plans::
+
+    leadmax: engine 2 in the plan's state at edge 47919, credits held 2101 edges, then beat 0754646f3734206f 2800000000000000 27652031754f2c37 48000000000170d4, lead 313
+    leadmax: engine 4 in the plan's state at edge 50036, credits held 133 edges, then beat 473636366e317461 6800000000000000 6768376e54756569 880000000000f0d4, lead 313
+    leadmax: plan completed at engines 010110
+    engine 0: worst lead 308 literal records, coder storage up to 593 of 600 records
+    engine 1: worst lead 307 literal records, coder storage up to 600 of 600 records
+    engine 2: worst lead 313 literal records, coder storage up to 593 of 600 records
+    engine 3: worst lead 306 literal records, coder storage up to 600 of 600 records
+    engine 4: worst lead 313 literal records, coder storage up to 593 of 600 records
+    engine 5: worst lead 306 literal records, coder storage up to 600 of 600 records
+
+Engine 0 follows the bound plan but its plan did not complete (308). The
+testbench judges the lead once a beat is in, as the proof counts it,
+against 313 in every run. In ``leadmax`` it checks that each completed plan
+reaches its planned lead, that at least one completed plan reaches 313, and
+that the coder's storage peaks at exactly its size.
+
+The coder model holds 600 records per engine, the figure that the
+specification now derives (before: 607, from the bound and the packing rule
+taken apart, which no input can meet together). The storage plan needs all
+600; the bound plan peaks at 593, as its D has 285 records. The workload
+with the coder model on at 600 passes at 7.5 GB/s with at most 22 records
+held. Each check was seen failing, by runs by hand in the same Verilator
+build, the last two in a copy of the testbench outside the checkout::
+
+    +coder_records=599:
+    ERROR at edge 51961 (lit2copy): coder deadlock: engine 5 holds 599 records (307 commands, 292 literal records), its oldest command waits for 1
+    LEAD_BOUND = 312:
+    ERROR at edge 50020 (lit2copy): engine 2: commands received call for 313 literal records not yet received, bound 312
+    ERROR at edge 50169 (lit2copy): engine 4: commands received call for 313 literal records not yet received, bound 312
+    ERROR at edge 51302 (lit2copy): leadmax: no engine completed a plan that reaches the lead bound of 312
+    CODER_RECORDS = 601 and each planned lead one higher:
+    ERROR at edge 51302 (lit2copy): engine 2: the lead plan of link 2 reached a worst lead of 313 literal records, planned 314
+    ERROR at edge 51302 (lit2copy): leadmax: the coder's storage peaked at 600 records, not 601
 
 The storage sequence of the same run reaches 595 records and leads of 302 to
-304. The 607 records are not reached, since the lead of 313 is not.
+304.
+
 ``signoff run --only lock,design,bench,coverage,mutants`` on the top passed
-with the new bench at a1aabf2: bench 16 of 16, mutants 28 of 30 (20 of 20 in
-control logic), the same survivors as before.
+with the new bench at 7f8e8ee: bench 16 of 16, lines 100% and branches
+99.107%, mutants 28 of 30 (20 of 20 in control logic), the same survivors as
+before. ``make lead-assume`` passed its 12 runs.
+
+The derivation leaves out a literal lane that runs dry while commands keep
+coming. A probe by hand tried to make it run dry behind the storage plan's
+D, with runs of one or two literals among the copies (patterns: a literal
+and a copy; a copy, then a literal and a copy; two such runs and a copy;
+two literals and a copy), so that word writes hold the insert buffer's
+reads back. With a coder of 700 records the storage then peaked at 294 to
+316 records, far below 600: each such run waits in the insert buffer behind
+D and stops the decisions until D's words are read. This is a probe of four
+patterns, not a bound.
 
 Core reset behind a table load
 ------------------------------
