@@ -179,6 +179,7 @@ ci-checks:
 	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) lead-assume
+	$(MAKE) lead-replay
 
 ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
@@ -302,6 +303,14 @@ LEAD_ASSUME_DIR := $(BUILD)/lead_assume
 .PHONY: lead-assume
 lead-assume:
 	@$(PYTHON) formal/lead_assume.py --design $(TOP_DESIGN) --out $(LEAD_ASSUME_DIR)
+
+# the top testbench's leadmax case replayed through the lead proof's harness from reset: the harness follows the
+# RTL and meets its assumptions and invariants, the bound holds, and the bound one below fails at the recorded peak
+LEAD_REPLAY_DIR := $(BUILD)/lead_replay
+
+.PHONY: lead-replay
+lead-replay:
+	@$(PYTHON) formal/lead_replay.py --design $(TOP_DESIGN) --out $(LEAD_REPLAY_DIR)
 
 # views, netlists, extraction and constraints of both routed levels for chip integration, with their manifest
 HANDOFF := $(BUILD)/handoff

@@ -164,6 +164,19 @@ runs owe 305. That state is an induction counterexample, not a trace from
 reset; the top testbench's directed case ``leadmax`` reaches it from reset
 and checks a lead of 313 at the engines where its plan completes.
 
+``make lead-replay`` (in CI) turns that case into a trace of the proof's own
+harness. The top testbench runs ``+test=leadmax`` with a recorder bound into
+the RTL (``formal/psel_lead_record.sv``) that writes, cycle by cycle, engine
+2's decisions at the command builder and the lane valids and coder credits
+at the collector's ports. formal/lead_replay.py turns the recording into the
+harness's free inputs, and Yosys simulates the harness from reset
+(``formal/psel_lead_replay.sv``) with every assumption turned into an
+assertion and three more that compare it with the recording: the builder's
+stall, its decisions and the records that the collector takes. The replay
+must hold every assertion with the bound at 313, fail with the bound at 312
+at the step where the recording's lead reaches 313, and fail when one
+decision of the recording is changed from a copy into a literal.
+
 ``make lead-assume`` runs every run of the top testbench with checkers
 bound into the RTL (``formal/psel_lead_assume.sv``) that hold the design to
 the rules the proof assumes of what it cuts:

@@ -81,6 +81,25 @@ hand, seven runs of 8 and a run of 1,992 queued in the insert buffer, all
 with their commands at the coder. It reaches a lead of 313 at two engines
 (runs/verification.rst, South link storage), so the bound is tight.
 
+Replay of the directed case
+---------------------------
+
+``make lead-replay`` drives the proof's harness from reset with the top
+testbench's recording of ``+test=leadmax`` (doc/verification.rst, South link
+lead). The harness follows the RTL through all 11,193 cycles, meets every
+assumption and invariant, and the bound at 312 fails at the step where the
+recording's lead reaches 313; a recording with one decision altered is
+caught. Run at the commit that added it, 198 s::
+
+    recorded 12185 cycles, replayed 11193 harness cycles; engine 2's lead peaks at 313 after recorded cycle 10841 (simulation step 19700)
+    replay, bound 313: every assertion held
+    replay, bound 312: assertion $7754 failed at step 19700
+    altered, bound 313: assertion replay_stall failed at step 21178
+    LEAD REPLAY PASS: 198 s, the bound reached and failing one below at the recorded peak, the altered decision at harness cycle 10588 caught at step 21178
+
+So the checker's property fails on a trace from reset, though the trace
+comes from the testbench and not from the checker's own search.
+
 Strengthening invariants
 ------------------------
 
