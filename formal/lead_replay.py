@@ -7,7 +7,8 @@ proof's harness (formal/psel_lead_replay.sv), simulated by Yosys from reset with
 an assertion. The replay with the proved bound must pass: the harness then follows the RTL cycle by cycle
 (decisions, stalls and the records that the collector takes) and meets its assumptions and invariants on a
 trace that reaches the bound. The replay with the bound one below must fail on the bound, at the cycle where
-the recording's lead reaches the proved figure. Either outcome otherwise fails the script.
+the recording's lead reaches the proved figure, and the replay of a recording with one decision altered must
+fail. Any other outcome, a missing tool or file, or an unparsed line fails the script.
 """
 
 import argparse
@@ -185,7 +186,7 @@ def main():
     try:
         rows = record(args.design, out)
         stimulus = harness_rows(rows)
-    except (ReplayError, OSError) as error:
+    except (ReplayError, OSError, ValueError) as error:
         print(f"LEAD REPLAY FAIL: {error}")
         return 1
     # the replay's own check on a bad input: the same stimulus with one decision of the engine turned from a
