@@ -874,26 +874,32 @@ A coder that decodes a command only once all its literal records are in
 must keep, for each engine and besides the beats that its credits cover,
 600 records. While a command X waits for its literal records, the coder
 holds X, the literal records of X received so far and the commands received
-behind X. Let L be the lead when X arrives, X's own records included. Those
-L literal records arrive before X's last one, and the round robin delivers
-at most one command-lane record of the engine for each of them while the
-literal lane keeps a record at the packer: a beat that ends on the command
-lane starts the next beat with the literal lane. So the coder holds at most
-r + L records, r being X's record count. When X arrives, its words and the
-words of older runs not yet sent lie in the 259 words of the insert buffer
-and the words on hand, and at most 8 older records are on the lane's
-credits. A word holds at most 2 records, and a run of w words at most
-ceil(8w / 7), so r + L is at most 2 ceil(8w / 7) + 8 + 2 (259 - w) for X of
-w words. That is 600 for w from 253 to 256 (for 256: 2 x 293 + 8 + 6) and
-less for shorter runs; with some of X's records already on the credits,
-older records are no longer in the engine and the sum is at most 593. This
-figure is derived from properties that ``make formal`` proves (the storage,
-its word and run counts and the records owed) and from the packing rule,
-which is not proved: the proof does not cover the literal lane running dry
-while the command lane keeps sending. The directed case ``leadmax`` needs
-the 600 records (X of 2,048 literals and a lead of 307), and with 599 the
-link stops for good once a command waits for a literal record that the
-coder has no room to take.
+behind X. Let L be the lead just before the beat that brings X, X's own
+records included; L literal records arrive from that beat up to X's last
+one. The round robin paces the command lane by the literal lane: counted
+from any beat on, while the literal lane holds a record at the packer at
+every beat, the beats take at most one command-lane record of the engine
+more than literal-lane records, and when they have taken one more, the next
+beat starts with the literal lane. So at most L commands arrive behind X
+before X's last literal record, and the coder holds at most r + L records, r
+being X's record count. When X arrives, its words and the words of older
+runs not yet sent lie in the 259 words of the insert buffer and the words on
+hand, and at most 8 older records are on the lane's credits. A word holds at
+most 2 records, and a run of w words at most ceil(8w / 7), so r + L is at
+most 2 ceil(8w / 7) + 8 + 2 (259 - w) for X of w words. That is 600 for w
+from 253 to 256 (for 256: 2 x 293 + 8 + 6) and less for shorter runs; with
+some of X's records already on the credits, older records are no longer in
+the engine and the sum is at most 593. This figure is derived from
+properties that ``make formal`` proves: the storage, its word and run counts
+and the records owed, and the round robin's pacing, proved unbounded on the
+collector with every lane and the coder free. The pacing needs the literal
+lane to hold a record at the packer at each beat while X waits; the same
+check fails when a beat that finds the literal lane empty is counted, and
+whether the command builder can leave the literal lane empty while records
+of a waiting command are still in the engine is not proved. The directed
+case ``leadmax`` needs the 600 records (X of 2,048 literals and a lead of
+307), and with 599 the link stops for good once a command waits for a
+literal record that the coder has no room to take.
 
 Register file
 -------------

@@ -145,6 +145,10 @@ read the released RTL and change none of it:
        their credits, the coder's credits, the lead counted per beat at
        the packer, the demand of each command on its way kept beside it, and
        the invariants of the lanes and of the lead
+   * - ``psel_pack.sv``
+     - the collector alone with every lane valid and the coder's credits
+       free, and the round robin's pacing of each command lane by its
+       literal lane, which the coder's storage rests on
    * - ``run_formal.py``
      - writes and runs one task for each check, and fails unless each ends
        as it must
@@ -155,14 +159,17 @@ it. The groups that follow from the others in the same state (the capacity
 facts, the demand of the record stage's commands, the head of the lane and
 the bound) are checked in that state alone, and the base tasks check every
 invariant for the first cycles after reset. Where a step was too slow for
-the solver as a whole, it is checked once for each combination of the
-events that change it, or slot by slot, which together cover every cycle. The builder's
-invariants are proved with credits returned in any pattern and then assumed
-in the collector's tasks. The task with the bound at 312 must fail, and it
-does, with a state in which the lane's credits hold 8 records and closed
-runs owe 305. That state is an induction counterexample, not a trace from
-reset; the top testbench's directed case ``leadmax`` reaches it from reset
-and checks a lead of 313 at the engines where its plan completes.
+the solver as a whole, it is checked once for each combination of the events
+that change it, or slot by slot, which together cover every cycle. The
+builder's invariants are proved with credits returned in any pattern and
+then assumed in the collector's tasks. The pacing is proved unbounded with
+ABC's ``pdr``; the same check with no margin, and with a beat at an empty
+literal lane counted, must fail, and both do. The task with the bound at 312
+must fail, and it does, with a state in which the lane's credits hold 8
+records and closed runs owe 305. That state is an induction counterexample,
+not a trace from reset; the top testbench's directed case ``leadmax``
+reaches it from reset and checks a lead of 313 at the engines where its plan
+completes.
 
 ``make lead-replay`` (in CI) turns that case into a trace of the proof's own
 harness. The top testbench runs ``+test=leadmax`` with a recorder bound into

@@ -3,8 +3,9 @@
 
 The invariants are checked as a one-step induction split by group: each task assumes every invariant in a free
 state, takes one step and checks its group, and the base tasks check all of them from reset. Implication tasks
-check a group in the same state as the others. A task passes only on the verdict it expects; a time-out, an
-error or an unknown verdict fails.
+check a group in the same state as the others. The collector's pacing of a command lane by its literal lane,
+which the coder's storage rests on, is proved unbounded by ABC's pdr. A task passes only on the verdict it
+expects; a time-out, an error or an unknown verdict fails.
 """
 
 import argparse
@@ -21,14 +22,18 @@ BUILD_FILES = ["formal/psel_sram_free.v", "rtl/psel_pkg.sv", "rtl/psel_cmdbuild.
                "formal/psel_build_env.sv", "formal/psel_build_formal.sv"]
 LEAD_FILES = ["formal/psel_sram_free.v", "rtl/psel_pkg.sv", "rtl/psel_lane_fifo.sv", "rtl/psel_collect.sv",
               "rtl/psel_cmdbuild.sv", "formal/psel_build_env.sv", "formal/psel_lead.sv"]
+PACK_FILES = ["rtl/psel_pkg.sv", "rtl/psel_lane_fifo.sv", "rtl/psel_collect.sv", "formal/psel_pack.sv"]
+PACK_ENGINE = "abc pdr"
+TOPS = {"build": ("psel_build_formal", BUILD_FILES), "lead": ("psel_lead_formal", LEAD_FILES),
+        "pack": ("psel_pack_formal", PACK_FILES)}
 BUILD_GROUPS = ["PIPE", "REC", "QUEUE", "STALL", "BUF", "HOLD", "SUM", "USED", "OWED", "CAPQ", "CAP", "CAPB"]
 LEAD_GROUPS = ["CREDIT", "CODE", "SLOT", "SUFFIX", "HEAD", "FLIGHT", "FLOW", "LEAD", "BOUND"]
 LEAD_IMPLIED = ["CODE", "HEAD", "BOUND"]
 
 
-def task(name, level, mode, depth, defines, params, expect):
+def task(name, level, mode, depth, defines, params, expect, engine=None):
     return {"name": name, "level": level, "mode": mode, "depth": depth, "defines": defines,
-            "params": params, "expect": expect}
+            "params": params, "expect": expect, "engine": engine}
 
 
 def tasks(lead_bound, owed_max):
@@ -78,12 +83,16 @@ def tasks(lead_bound, owed_max):
     below = [("LEAD_BOUND", lead_bound - 1), ("OWED_MAX", owed_max)]
     result.append(task("lead_bound_below", "lead", "bmc", 1, owed_common + ["-D", "LEAD_IMPLY", "-D", "LEAD_FREE"],
                        below + selected, "FAIL"))
+    # the collector's pacing, and the same check with no margin and with a beat at an empty literal lane counted
+    result.append(task("pack", "pack", "prove", 20, [], [], "PASS", PACK_ENGINE))
+    result.append(task("pack_below", "pack", "prove", 20, [], [("AHEAD", 0)], "FAIL", PACK_ENGINE))
+    result.append(task("pack_dry", "pack", "prove", 20, [], [("STOP_DRY", 0)], "FAIL", PACK_ENGINE))
     return result
 
 
 def sby_text(t, engine):
-    files = BUILD_FILES if t["level"] == "build" else LEAD_FILES
-    top = "psel_build_formal" if t["level"] == "build" else "psel_lead_formal"
+    top, files = TOPS[t["level"]]
+    engine = t["engine"] or engine
     verilog = [f for f in files if f.endswith(".v")]
     slang = [os.path.basename(f) for f in files if f.endswith(".sv")]
     params = " ".join(f"-G {k}={v}" for k, v in t["params"])

@@ -40,8 +40,10 @@ Attempts
 Run
 ---
 
-``make formal FORMAL_JOBS=6`` at 77088f4, outside CI because it takes
-longer than five minutes:
+``make formal FORMAL_JOBS=5`` at the commit that added the collector's
+pacing, outside CI because it takes longer than five minutes. It ran at low
+priority beside the release run, so its time is longer than the 365 s of
+its 68 lead tasks at 77088f4:
 
 .. list-table::
    :header-rows: 1
@@ -62,12 +64,31 @@ longer than five minutes:
    * - lead: the bound at 312
      - FAIL
      - FAIL
+   * - pacing: the collector's round robin, unbounded (ABC ``pdr``)
+     - PASS
+     - PASS
+   * - pacing with no margin, and with a beat at an empty literal lane
+       counted
+     - 2 FAIL
+     - 2 FAIL
 
 ::
 
-    PASS  lead_bound             expected PASS got PASS       16.5 s
-    PASS  lead_bound_below       expected FAIL got FAIL       17.8 s  failed: _witness_.check_7750
-    formal: PASS, 68 tasks, lead bound 313, owed bound 305, 365 s with 6 jobs
+    PASS  lead_bound             expected PASS got PASS       47.0 s
+    PASS  lead_bound_below       expected FAIL got FAIL       84.3 s  failed: _witness_.check_7750
+    PASS  pack                   expected PASS got PASS        3.7 s
+    PASS  pack_below             expected FAIL got FAIL        9.2 s  failed: g_engine[1].pack_ahead
+    PASS  pack_dry               expected FAIL got FAIL        7.2 s  failed: g_engine[0].pack_start
+    formal: PASS, 71 tasks, lead bound 313, owed bound 305, 661 s with 5 jobs
+
+The pacing is the property that the coder's storage of 600 records rests on
+(*PSEL interface*, Lead bound): counted from any beat on, while an engine's
+literal lane holds a record at the packer at every beat, the beats take at
+most one command-lane record of the engine more than literal-lane records,
+and after one more the next beat starts with the literal lane. The failing
+``pack_dry`` task shows that the literal lane holding a record is needed:
+counted across a beat that finds it empty, the command lane gets further
+ahead.
 
 The failing task's counterexample is one state in which every invariant
 holds, the lane's credits hold 8 records, closed runs owe 305 and no
