@@ -40,7 +40,7 @@ Attempts
 Run
 ---
 
-``make formal FORMAL_JOBS=5`` at the commit that added the collector's
+``make formal FORMAL_JOBS=5`` at 39fa20f, which added the collector's
 pacing, outside CI because it takes longer than five minutes. It ran at low
 priority beside the release run, so its time is longer than the 365 s of
 its 68 lead tasks at 77088f4:
@@ -110,7 +110,7 @@ testbench's recording of ``+test=leadmax`` (doc/verification.rst, South link
 lead). The harness follows the RTL through all 11,193 cycles, meets every
 assumption and invariant, and the bound at 312 fails at the step where the
 recording's lead reaches 313; a recording with one decision altered is
-caught. Run at the commit that added it, 198 s::
+caught. Run at 1c264c3, which added it, 198 s::
 
     recorded 12185 cycles, replayed 11193 harness cycles; engine 2's lead peaks at 313 after recorded cycle 10841 (simulation step 19700)
     replay, bound 313: every assertion held
