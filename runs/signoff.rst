@@ -467,3 +467,52 @@ release 1.0's 475.963 mW, and its count of timed endpoints is 78,936::
 
     RECORD PASS: psel_engine SIGNOFF PASS, whole run, 74.757 mW
     RECORD PASS: psel_top 475.862 mW over 6 x 74.757 mW, both as recorded in runs/signoff.csv
+
+REL12R: release 1.2, release run at fdb6afa
+-------------------------------------------
+
+Release 1.2 was finished after REL12: the ``leadmax`` case reaches the lead
+bound of 313 at two engines and needs all 600 records of the coder model,
+and the specification states both figures (runs/verification.rst, South link
+storage). ``make signoff SIGNOFF_FLAGS=--release`` then ran once, without a
+stop, from a clean checkout of commit fdb6afa with ``build/`` empty, in 99
+minutes (04:44 to 06:23; ``make formal`` ran at low priority beside it).
+The RTL, constraints and layout scripts are those of REL12, and both levels
+came out with the same DEF as REL12's build::
+
+    PASS  coverage     3 of 3 items passed, 70 s
+    PASS  mutants      2 of 2 items passed, 524 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_engine_latency_cycles=11 synth_cells=43656 ... power_mw=74.757 period_ns=0.8 setup_slack_ns=0.022744 hold_slack_ns=0.008943 ...
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  coverage     3 of 3 items passed, 286 s
+    PASS  mutants      2 of 2 items passed, 964 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=7.5 bench_latency_cycles=15 ... power_mw=475.86 period_ns=0.8 setup_slack_ns=0.033648 hold_slack_ns=0.005892 ...
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 26 s, 66286 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 17 s, 138916 physical cells deleted
+    worst          16.36          28.45         4096.75         28.45          191.64         6.89          5530.75         6.89
+    PORT BUDGETS PASS
+    pass subsystem (6 engines) SLVT share        15.0%  at most 32%
+    POWER PASS: idle standard-cell power is 7.70% of full load, within 15%
+    pass VDD: 0.383% (psel_engine) + 1.768% (psel_top) = 2.151% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.133% (psel_top) = 1.513% (at most 3.0%)
+    HANDOFF PASS: 30 views of 2 levels at fdb6afa (clean), manifest build/handoff/manifest.json
+    COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
+
+The top's bench ran the new ``leadmax`` case in the sign-off's own build
+with the figures of runs/verification.rst: worst leads 313 at engines 2 and
+4, 307 at engine 1, and coder storage 600 of 600 at engines 1, 3 and 5. The
+top's mutants are 28 of 30 (20 of 20 in control logic), with the same two
+survivors, its coverage 100% of lines and 99.11% of branches, and the
+engine's 30 of 30 (18 of 20) and 100% and 99.65%. All 29 figures of the
+release's reports equal those of runs/signoff.csv, which ``make record``
+wrote from REL12's build, to the csv's rounding, so ``make record`` was not
+run again. The lead proof and its replay are not part of the release
+command; ``make formal`` passed at 39fa20f and ``make lead-replay`` at
+1c264c3 (runs/formal.rst).
