@@ -357,15 +357,18 @@ with the new bench at 7f8e8ee: bench 16 of 16, lines 100% and branches
 99.107%, mutants 28 of 30 (20 of 20 in control logic), the same survivors as
 before. ``make lead-assume`` passed its 12 runs.
 
-The derivation leaves out a literal lane that runs dry while commands keep
-coming. A probe by hand tried to make it run dry behind the storage plan's
-D, with runs of one or two literals among the copies (patterns: a literal
-and a copy; a copy, then a literal and a copy; two such runs and a copy;
-two literals and a copy), so that word writes hold the insert buffer's
-reads back. With a coder of 700 records the storage then peaked at 294 to
-316 records, far below 600: each such run waits in the insert buffer behind
-D and stops the decisions until D's words are read. This is a probe of four
-patterns, not a bound.
+The derivation needs the literal lane to hold a record at the packer while
+a command waits (``pack_dry`` in runs/formal.rst shows why). A probe by hand
+tried to make the lane run dry behind the storage plan's D, replacing the
+copies behind it by patterns with runs of literals, so that word writes hold
+the insert buffer's reads back: a literal and a copy; a copy, then a literal
+and a copy; two such runs and a copy; two literals and a copy; two copies
+and a run of one; a run of one and three copies; seven copies and a run of
+one; three literals and a copy, then a copy; runs of eight literals; a copy
+and a run of eight. With a coder of 700 records the storage peaked at 294 to
+365 records, against 600 with copies alone: a run behind D needs a word of
+the insert buffer, which D fills, so the decisions stop until D's literal
+records flow. This is a probe of ten patterns, not a bound.
 
 Core reset behind a table load
 ------------------------------
