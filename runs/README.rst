@@ -247,8 +247,10 @@ that answers it.
      - bound kept in the specification, corrected to a lead of 305 and a
        storage of 595 records; worst-case run on all six engines against a
        coder of exactly that storage (eb7a3b1); then a lead of 313 proved
-       for every input and reached by a directed case, and a coder of 600
-       records derived and needed by the same case (release 1.2)
+       for every input and reached by a directed case, which the proof's
+       harness replays from reset, the collector's pacing proved, and a
+       coder of 600 records derived and needed by the same case (release
+       1.2)
      - verification.rst, South link storage; formal.rst
    * - reset after a table load
      - core resets at gaps 0 to 4 behind a load's last word, checked
