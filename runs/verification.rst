@@ -336,8 +336,9 @@ specification now derives (before: 607, from the bound and the packing rule
 taken apart, which no input can meet together). The storage plan needs all
 600; the bound plan peaks at 593, as its D has 285 records. The workload
 with the coder model on at 600 passes at 7.5 GB/s with at most 22 records
-held. Each check was seen failing, by runs by hand in the same Verilator
-build, the last two in a copy of the testbench outside the checkout::
+held. Each check was seen failing, by runs by hand of ``+test=lit2copy``
+in the two-state simulation that ``make lead-assume`` builds, the last two
+in a copy of the testbench outside the checkout::
 
     +coder_records=599:
     ERROR at edge 51961 (lit2copy): coder deadlock: engine 5 holds 599 records (307 commands, 292 literal records), its oldest command waits for 1
