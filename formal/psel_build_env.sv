@@ -170,6 +170,29 @@ module psel_build_env
     assume (!move_total || move_decide);
   end
 
+`ifdef BUILD_RULES
+  // the scorer's rules, for the coder storage's checks only: a stream's first decision is a literal (a copy's
+  // distance is at most the position in the stream, which is 0 there), a copy is never the last decision of its
+  // stream, and the decision after a copy is covered, neither a copy nor a literal (copies are at least 2 long)
+  logic after_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_nq) begin
+      after_copy <= 1'b0;
+    end else if (fire) begin
+      after_copy <= fire_copy;
+    end
+  end
+
+  always_comb begin
+    if (rst_nq && fire) begin
+      if (decide_first) assume (fire_literal);
+      if (fire_copy) assume (!decide_last);
+      if (after_copy) assume (!fire_copy && !fire_literal);
+    end
+  end
+`endif
+
   psel_cmdbuild u_build (
     .clk(clk),
     .rst_n(rst_nq),
@@ -398,9 +421,9 @@ module psel_build_env
             `BUILD_CHECK_SUM(suffix_records[p] == 12'(records_of({u_build.run_queue[p][12:4] - 9'd1, 3'd0} + 12'(u_build.run_queue[p][3:0]))));
             `BUILD_CHECK_SUM(suffix_runs[p] == 4'd1);
           end else begin
-            `BUILD_CHECK_SUM(suffix_words[p] == 13'(u_build.run_queue[p][12:4]) + suffix_words[3'(p + 1)]);
-            `BUILD_CHECK_SUM(suffix_records[p] == 12'(records_of({u_build.run_queue[p][12:4] - 9'd1, 3'd0} + 12'(u_build.run_queue[p][3:0]))) + suffix_records[3'(p + 1)]);
-            `BUILD_CHECK_SUM(suffix_runs[p] == 4'd1 + suffix_runs[3'(p + 1)]);
+            `BUILD_CHECK_SUM(suffix_words[p] == 13'(u_build.run_queue[p][12:4]) + suffix_words[(p + 1) % 8]);
+            `BUILD_CHECK_SUM(suffix_records[p] == 12'(records_of({u_build.run_queue[p][12:4] - 9'd1, 3'd0} + 12'(u_build.run_queue[p][3:0]))) + suffix_records[(p + 1) % 8]);
+            `BUILD_CHECK_SUM(suffix_runs[p] == 4'd1 + suffix_runs[(p + 1) % 8]);
           end
         end
       end

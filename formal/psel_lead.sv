@@ -1,4 +1,14 @@
-`ifdef LEAD_STEP
+`ifdef LEAD_ASSUMED
+`define LEAD_CHECK_CREDIT(e) assume (e)
+`define LEAD_CHECK_CODE(e) assume (e)
+`define LEAD_CHECK_SLOT(e) assume (e)
+`define LEAD_CHECK_SUFFIX(e) assume (e)
+`define LEAD_CHECK_HEAD(e) assume (e)
+`define LEAD_CHECK_LEAD(e) assume (e)
+`define LEAD_CHECK_FLIGHT(e) assume (e)
+`define LEAD_CHECK_FLOW(e) assume (e)
+`define LEAD_CHECK_BOUND(e) assume (e)
+`elsif LEAD_STEP
 `define LEAD_CHECK_CREDIT(e) if (step_first) assume (e); else if (STEP_CREDIT) assert (e)
 `define LEAD_CHECK_CODE(e) if (step_first) assume (e); else if (STEP_CODE) assert (e)
 `define LEAD_CHECK_SLOT(e) if (step_first) assume (e); else if (STEP_SLOT) assert (e)
@@ -36,6 +46,7 @@ module psel_lead_formal
   parameter int ENGINE = 2,
   parameter int LEAD_BOUND = 313,
   parameter int OWED_MAX = 305,
+  parameter int STORAGE_BOUND = 600,
   parameter int STEP_CASE = 16,
   parameter bit STEP_CREDIT = 1,
   parameter bit STEP_CODE = 1,
@@ -67,6 +78,11 @@ module psel_lead_formal
   input  logic [ENGINES-1:0] other_lit_send,
   input  logic coder_credit,
   input  logic [4:0] south_credits
+`ifdef LEAD_STORAGE
+  ,
+  // picks the command whose wait the storage check follows
+  input  logic watch
+`endif
 );
 
   // the builder and the collector leave reset on the same edge, and the engine's ports open one edge later
@@ -409,7 +425,7 @@ module psel_lead_formal
           if (3'(2'(2'(p) - u_env.u_build.cmd_read_ptr)) == u_env.u_build.cmd_count - 3'd1) begin
             `LEAD_CHECK_SUFFIX(queue_suffix[p] == 14'(queue_demand[p]));
           end else begin
-            `LEAD_CHECK_SUFFIX(queue_suffix[p] == 14'(queue_demand[p]) + queue_suffix[2'(p + 1)]);
+            `LEAD_CHECK_SUFFIX(queue_suffix[p] == 14'(queue_demand[p]) + queue_suffix[(p + 1) % 4]);
           end
         end
       end
@@ -418,7 +434,7 @@ module psel_lead_formal
           if (4'(3'(3'(p) - u_collect.g_lane[CMD_LANE].u_fifo.read_ptr)) == u_collect.g_lane[CMD_LANE].u_fifo.count - 4'd1) begin
             `LEAD_CHECK_SUFFIX(fifo_suffix[p] == 14'(fifo_demand[p]));
           end else begin
-            `LEAD_CHECK_SUFFIX(fifo_suffix[p] == 14'(fifo_demand[p]) + fifo_suffix[3'(p + 1)]);
+            `LEAD_CHECK_SUFFIX(fifo_suffix[p] == 14'(fifo_demand[p]) + fifo_suffix[(p + 1) % 8]);
           end
         end
       end
@@ -431,6 +447,83 @@ module psel_lead_formal
       `LEAD_CHECK_BOUND(lead <= 14'(LEAD_BOUND));
     end
   end
+
+`ifdef LEAD_DRY
+  // The premise of the coder storage's derivation: no beat takes the engine's command-lane record while a command
+  // already taken waits for literal records (lead above 0) and the literal lane is empty at the packer. This check
+  // is expected to fail.
+  always_comb begin
+    if (rst_n) begin
+      lead_dry: assert (!(lead > 14'sd0 && u_collect.beat_load && u_collect.taken[CMD_LANE] && !u_collect.lane_valid[LIT_LANE]));
+    end
+  end
+`endif
+
+`ifdef LEAD_STORAGE
+  // The coder's storage while one command X waits: X, the engine's command-lane records taken behind it, and X's
+  // literal records taken so far, as a coder that decodes in order holds them. X is any command that calls for
+  // literal records, picked by watch at the beat that takes it. owed_x counts the literal records of X and of the
+  // commands before it that are still to be taken; X is decoded when it reaches 0.
+  logic armed;
+  logic done;
+  logic [11:0] held_x;
+  logic signed [13:0] owed_x;
+  logic [8:0] need_x;
+  logic signed [13:0] lead_after;
+  logic signed [13:0] owed_after;
+  logic [11:0] held_after;
+  logic [11:0] store_after;
+
+  assign lead_after = lead + (u_collect.taken[CMD_LANE] ? 14'(demand(u_collect.lane_data[CMD_LANE])) : 14'd0)
+                      - 14'(u_collect.taken[LIT_LANE]);
+
+  always_comb begin
+    if (!armed) begin
+      held_after = 12'd1;
+      owed_after = lead_after;
+      store_after = 12'd1 + ((lead_after < 14'(demand(u_collect.lane_data[CMD_LANE]))) ?
+                             12'(14'(demand(u_collect.lane_data[CMD_LANE])) - (lead_after > 14'sd0 ? lead_after : 14'sd0)) : 12'd0);
+    end else begin
+      held_after = held_x + 12'(u_collect.taken[CMD_LANE]);
+      owed_after = owed_x - 14'(u_collect.taken[LIT_LANE]);
+      store_after = held_after + ((owed_after < 14'(need_x)) ?
+                                  12'(14'(need_x) - (owed_after > 14'sd0 ? owed_after : 14'sd0)) : 12'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      done <= 1'b0;
+      held_x <= '0;
+      owed_x <= '0;
+      need_x <= '0;
+    end else if (!armed) begin
+      if (watch && u_collect.taken[CMD_LANE] && demand(u_collect.lane_data[CMD_LANE]) != '0) begin
+        armed <= 1'b1;
+        done <= lead_after <= 14'sd0;
+        held_x <= held_after;
+        owed_x <= owed_after;
+        need_x <= demand(u_collect.lane_data[CMD_LANE]);
+      end
+    end else if (!done && u_collect.beat_load) begin
+      held_x <= held_after;
+      owed_x <= owed_after;
+      done <= owed_after <= 14'sd0;
+    end
+  end
+
+  always_comb begin
+    if (rst_n && u_collect.beat_load) begin
+      if (!armed && watch && u_collect.taken[CMD_LANE] && demand(u_collect.lane_data[CMD_LANE]) != '0) begin
+        storage: assert (store_after <= 12'(STORAGE_BOUND));
+      end
+      if (armed && !done) begin
+        storage_wait: assert (store_after <= 12'(STORAGE_BOUND));
+      end
+    end
+  end
+`endif
 
   for (genvar k = 0; k < 2 * ENGINES; k++) begin : g_lane_check
     always_comb begin

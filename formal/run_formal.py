@@ -31,9 +31,9 @@ LEAD_GROUPS = ["CREDIT", "CODE", "SLOT", "SUFFIX", "HEAD", "FLIGHT", "FLOW", "LE
 LEAD_IMPLIED = ["CODE", "HEAD", "BOUND"]
 
 
-def task(name, level, mode, depth, defines, params, expect, engine=None):
+def task(name, level, mode, depth, defines, params, expect, engine=None, failing=None):
     return {"name": name, "level": level, "mode": mode, "depth": depth, "defines": defines,
-            "params": params, "expect": expect, "engine": engine}
+            "params": params, "expect": expect, "engine": engine, "failing": failing}
 
 
 def tasks(lead_bound, owed_max):
@@ -87,7 +87,21 @@ def tasks(lead_bound, owed_max):
     result.append(task("pack", "pack", "prove", 20, [], [], "PASS", PACK_ENGINE))
     result.append(task("pack_below", "pack", "prove", 20, [], [("AHEAD", 0)], "FAIL", PACK_ENGINE))
     result.append(task("pack_dry", "pack", "prove", 20, [], [("STOP_DRY", 0)], "FAIL", PACK_ENGINE))
+    # the coder storage's premise, that the literal lane holds a record at the packer while a command waits, fails
+    # under the scorer's rules, and the storage check fails with a bound of 2
+    rules = ["-D", "BUILD_ASSUMED", "-D", "BUILD_RULES"]
+    result.append(task("lead_dry", "lead", "bmc", 12, rules + ["-D", "LEAD_DRY"], lead_params, "FAIL",
+                       failing="lead_dry"))
+    result.append(task("storage_low", "lead", "bmc", 12, rules + ["-D", "LEAD_STORAGE"],
+                       lead_params + [("STORAGE_BOUND", 2)], "FAIL", failing="storage_wait"))
     return result
+
+
+def storage_tasks(lead_bound, owed_max, bound):
+    """The coder's storage proved unbounded under the scorer's rules, with every proved invariant assumed."""
+    defines = ["-D", "BUILD_ASSUMED", "-D", "CHECK_OWED", "-D", "BUILD_RULES", "-D", "LEAD_ASSUMED", "-D", "LEAD_STORAGE"]
+    params = [("LEAD_BOUND", lead_bound), ("OWED_MAX", owed_max), ("STORAGE_BOUND", bound)]
+    return [task("storage", "lead", "prove", 20, defines, params, "PASS", "abc pdr")]
 
 
 def sby_text(t, engine):
@@ -133,10 +147,17 @@ def main():
     parser.add_argument("--limit", type=int, default=3600, help="seconds a task may take")
     parser.add_argument("--engine", default="abc bmc3")
     parser.add_argument("--only", default="", help="comma-separated task names")
+    parser.add_argument("--storage", type=int, default=0,
+                        help="run only the coder storage's proof, with this bound")
     args = parser.parse_args()
 
+    # the checker runs in the output folder, so every path it is given is absolute
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
-    selected = tasks(args.lead_bound, args.owed_max)
+    if args.storage:
+        selected = storage_tasks(args.lead_bound, args.owed_max, args.storage)
+    else:
+        selected = tasks(args.lead_bound, args.owed_max)
     if args.only:
         names = args.only.split(",")
         selected = [t for t in selected if t["name"] in names]
@@ -149,7 +170,7 @@ def main():
     rows = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for t, verdict, seconds, failed in pool.map(lambda t: run(t, args.out, args.engine, args.limit), selected):
-            ok = verdict == t["expect"]
+            ok = verdict == t["expect"] and (t["failing"] is None or failed == [t["failing"]])
             status |= 0 if ok else 1
             note = f"  failed: {' '.join(failed)}" if failed else ""
             rows.append(f"{'PASS' if ok else 'FAIL'}  {t['name']:22s} expected {t['expect']:4s} got {verdict:7s} {seconds:7.1f} s{note}")
