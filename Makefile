@@ -180,6 +180,7 @@ ci-checks:
 	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) lead-assume
 	$(MAKE) lead-replay
+	$(MAKE) storage-model
 
 ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
@@ -311,6 +312,13 @@ LEAD_REPLAY_DIR := $(BUILD)/lead_replay
 .PHONY: lead-replay
 lead-replay:
 	@$(PYTHON) formal/lead_replay.py --design $(TOP_DESIGN) --out $(LEAD_REPLAY_DIR)
+
+# decision programs through the lead proof's harness, with the coder storage that each needs
+STORAGE_MODEL_DIR := $(BUILD)/storage_model
+
+.PHONY: storage-model
+storage-model:
+	@$(PYTHON) formal/storage_model.py --out $(STORAGE_MODEL_DIR)
 
 # views, netlists, extraction and constraints of both routed levels for chip integration, with their manifest
 HANDOFF := $(BUILD)/handoff
