@@ -53,6 +53,17 @@ module psel_lead_engine_check
     end
   end
 
+  // whether the latest decision was a copy, for the scorer's rules
+  logic after_copy;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_nq || scan_en) begin
+      after_copy <= 1'b0;
+    end else if (fire) begin
+      after_copy <= fire_copy;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_nq || scan_en) begin
       first_expected <= 1'b1;
@@ -87,6 +98,13 @@ module psel_lead_engine_check
         else $error("%m: R4 decide_run %0d, expected %0d", fire_run, run_expected);
       r5_last: assert (fire_last == total_last)
         else $error("%m: R5 decide last %b, total stage last %b at its latest advance", fire_last, total_last);
+      // the scorer's rules, which the coder storage's checks assume
+      r10_first: assert (!fire_first || fire_literal)
+        else $error("%m: R10 a stream's first decision is not a literal");
+      r11_copy_last: assert (!(fire_copy && fire_last))
+        else $error("%m: R11 a copy is the last decision of its stream");
+      r12_covered: assert (!after_copy || (!fire_copy && !fire_literal))
+        else $error("%m: R12 the decision after a copy is not covered");
     end
   end
 
