@@ -519,14 +519,18 @@ at most 31) when the core reset ends. The coder must meet these rules
 - it takes a command's literals as the next ceil(n / 7) literal records of
   the same engine,
 - when it cannot decode a command before the command's literals, it keeps
-  600 records for each engine, besides the beats that its credits cover.
+  at least 600 records for each engine, besides the beats that its credits
+  cover; no bound is proved (below).
 
 The command lane of an engine can run up to 313 literal records ahead of its
 literal lane, a bound proved for every input (*PSEL interface*, Lead bound).
-The testbench's directed case reaches that lead. The coder's 600 records
-follow from the storage that the proof covers and the collector's packing
-rule; they are derived, not proved. The directed case needs all 600, and
-with 599 records the testbench's coder model stops the link.
+The testbench's directed case reaches that lead. The coder's storage is not
+bounded by a proof (*PSEL interface*, Coder storage): 600 records is the
+most that any run of the design needed, and the directed case needs all
+600; with 599 records the testbench's coder model stops the link. The
+derivation that gave 600 assumes that an engine's literal lane never runs
+dry while a command waits, and the property checker shows that it does. A
+coder built to 600 records has no proof that it never stops the link.
 
 Scan
 ----

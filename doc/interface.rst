@@ -870,36 +870,67 @@ follows, and no cut can lower the lead:
 The testbench's checker for these rules is bound into the RTL and runs with
 every run of the top testbench (``make lead-assume``).
 
+Coder storage
+^^^^^^^^^^^^^
+
 A coder that decodes a command only once all its literal records are in
-must keep, for each engine and besides the beats that its credits cover,
-600 records. While a command X waits for its literal records, the coder
-holds X, the literal records of X received so far and the commands received
-behind X. Let L be the lead just before the beat that brings X, X's own
-records included; L literal records arrive from that beat up to X's last
-one. The round robin paces the command lane by the literal lane: counted
-from any beat on, while the literal lane holds a record at the packer at
-every beat, the beats take at most one command-lane record of the engine
-more than literal-lane records, and when they have taken one more, the next
-beat starts with the literal lane. So at most L commands arrive behind X
-before X's last literal record, and the coder holds at most r + L records, r
-being X's record count. When X arrives, its words and the words of older
-runs not yet sent lie in the 259 words of the insert buffer and the words on
-hand, and at most 8 older records are on the lane's credits. A word holds at
-most 2 records, and a run of w words at most ceil(8w / 7), so r + L is at
-most 2 ceil(8w / 7) + 8 + 2 (259 - w) for X of w words. That is 600 for w
-from 253 to 256 (for 256: 2 x 293 + 8 + 6) and less for shorter runs; with
-some of X's records already on the credits, older records are no longer in
-the engine and the sum is at most 593. This figure is derived from
-properties that ``make formal`` proves: the storage, its word and run counts
-and the records owed, and the round robin's pacing, proved unbounded on the
-collector with every lane and the coder free. The pacing needs the literal
-lane to hold a record at the packer at each beat while X waits; the same
-check fails when a beat that finds the literal lane empty is counted, and
-whether the command builder can leave the literal lane empty while records
-of a waiting command are still in the engine is not proved. The directed
-case ``leadmax`` needs the 600 records (X of 2,048 literals and a lead of
-307), and with 599 the link stops for good once a command waits for a
-literal record that the coder has no room to take.
+holds, while a command X waits for its literal records, X, the literal
+records of X received so far and the command-lane records received behind
+X. For each engine, besides the beats that its credits cover, it must keep
+at least 600 records: the directed case ``leadmax`` needs all 600 (X of
+2,048 literals and a lead of 307), and with 599 the link stops for good
+once a command waits for a literal record that the coder has no room to
+take. **No bound on this storage is proved.** 600 is the most that any
+run of the design reached; it is not known to be enough for every input.
+
+The figure comes from this derivation. Let L be the lead just before the
+beat that brings X, X's own records included; L literal records arrive from
+that beat up to X's last one. The round robin paces the command lane by the
+literal lane: counted from any beat on, while the literal lane holds a
+record at the packer at every beat, the beats take at most one command-lane
+record of the engine more than literal-lane records, and when they have
+taken one more, the next beat starts with the literal lane (proved with
+every lane and the coder free). So, while that holds, at most L commands
+arrive behind X before X's last literal record, and the coder holds at most
+r + L records, r being X's record count. When X arrives, its words and the
+words of older runs not yet sent lie in the 259 words of the insert buffer
+and the words on hand, and at most 8 older records are on the lane's
+credits. A word holds at most 2 records, and a run of w words at most
+ceil(8w / 7), so r + L is at most 2 ceil(8w / 7) + 8 + 2 (259 - w) for X of
+w words: 600 for w from 253 to 256 (for 256: 2 x 293 + 8 + 6).
+
+The derivation rests on a premise that does not hold: that the literal lane
+holds a record at the packer at every beat while X waits. The property
+checker refutes it from reset in ten steps, under the scorer's rules below
+(``lead_dry`` in ``make formal``): a stream of a literal, a copy and a
+covered last position, then a stream of one literal. The copy's command
+reaches the packer before its literal record, whose path through the insert
+buffer is longer, and the stream end and the next stream's start are taken
+while the literal lane is empty. Over longer runs the lane also runs dry
+whenever the packer serves the engine at every beat, because the words on
+hand are refilled more slowly than seven bytes a cycle: in the model below,
+with a copy at every decision behind the run of 2,048 and the other engines
+idle, 112 beats took a command while a command waited and the literal lane
+was empty.
+
+Beats that find the literal lane empty let the command lane get further
+ahead, so the storage depends on how fast the engine makes command records,
+which the lead proof's decision model does not limit. In that model (any
+literal, copy or neither at each decision), a copy at every decision behind
+the storage plan's run of 2,048 needs 697 records (``make storage-model``),
+so no proof of 600 can use it. The scorer keeps stricter rules, which the
+top testbench checks in every run (``make lead-assume``, rules R10 to R12):
+a stream's first decision is a literal, a copy is never the last decision
+of its stream, and the decision after a copy is covered, since copies are
+at least 2 long. Under them the model's programs needed 496 records with a
+copy at every other decision and the other engines idle, 587 with the other
+engines sending in half of the cycles, and 310 with streams of one position
+behind the run, because each such stream takes a place in the run queue,
+which holds 8 runs until the long run has been read. The property checker,
+given every proved invariant and the scorer's rules, did not decide the
+bound of 600 within its time limit. A proof would need to bound how fast
+the command lane can fill beats that the literal lane leaves empty, which
+no invariant of one step captures; it stays open.
 
 Register file
 -------------

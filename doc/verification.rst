@@ -151,7 +151,12 @@ read the released RTL and change none of it:
        literal lane, which the coder's storage rests on
    * - ``run_formal.py``
      - writes and runs one task for each check, and fails unless each ends
-       as it must
+       as it must; with ``--storage N`` it runs only the coder storage's
+       check with the bound N
+   * - ``psel_storage_model.sv``, ``storage_model.py``
+     - the harness of ``psel_lead.sv`` in simulation from reset, one copy a
+       decision program, with an in-order coder model (``make
+       storage-model``)
 
 Each invariant group is checked as one induction step: every invariant is
 assumed in a free state, one cycle is taken, and the group is checked after
@@ -213,7 +218,42 @@ the rules the proof assumes of what it cuts:
      - the coder returns a south credit only for a beat that it holds
    * - R9
      - the total stage advances only with the decide stage
+   * - R10
+     - a stream's first decision is a literal
+   * - R11
+     - a copy is never the last decision of its stream
+   * - R12
+     - the decision after a copy is covered, neither a copy nor a literal
 
-Each rule was seen to fail on a copy of the RTL with a one-line fault. The
-checkers stay quiet during reset and scan shift; scan shift is not
-exercised by the top testbench.
+R1 to R9 are the rules of the lead proof; R10 to R12 are the scorer's rules
+that the coder storage's checks assume. Each rule was seen to fail on a copy
+of the RTL with a one-line fault. The checkers stay quiet during reset and
+scan shift; scan shift is not exercised by the top testbench.
+
+Coder storage
+-------------
+
+The coder's storage of 600 records (*PSEL interface*, Coder storage) is
+not proved. Three attempts were made:
+
+#. The derivation from the lead's storage and the round robin's pacing.
+   The pacing is proved, but only while the literal lane holds a record at
+   the packer at every beat. ``lead_dry`` in ``make formal`` checks that
+   premise under the scorer's rules (R10 to R12 above, assumed in the
+   builder's model with ``BUILD_RULES``) and must fail; it fails in ten
+   steps from reset.
+#. A direct check in the lead proof's model: ``psel_lead.sv`` with
+   ``LEAD_STORAGE`` follows one command, chosen freely, from the beat that
+   takes it to its last literal record and checks the records that an
+   in-order coder holds meanwhile. With a bound of 2 the check must fail
+   from reset, and it does (``storage_low``). In the proof's decision model
+   the bound of 600 cannot hold: ``make storage-model`` runs that model with
+   a copy at every decision behind a run of 2,048 and needs 697 records.
+#. The same check under the scorer's rules, with every proved invariant of
+   the builder and the lead assumed, proved with ABC's ``pdr``
+   (``run_formal.py --storage 600``). It did not decide within its time
+   limit (runs/formal.rst).
+
+``make storage-model`` also runs programs that keep the scorer's rules; the
+bench checks the rules at every decision of those programs. Its figures
+are single programs, not bounds.

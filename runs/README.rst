@@ -250,8 +250,11 @@ that answers it.
        for every input and reached by a directed case, which the proof's
        harness replays from reset, the collector's pacing proved, and a
        coder of 600 records derived and needed by the same case (release
-       1.2)
-     - verification.rst, South link storage; formal.rst
+       1.2); then the derivation's premise refuted by the checker, the
+       storage left open with 600 as its best figure, the scorer's rules
+       checked in every run, and the proof's model shown to need 697
+       (5c660b7, ff9b4e6, 5dfef81)
+     - verification.rst, South link storage; formal.rst, Coder storage
    * - reset after a table load
      - core resets at gaps 0 to 4 behind a load's last word, checked
        against the rule now stated by edge (eb7a3b1)

@@ -371,6 +371,46 @@ and a run of eight. With a coder of 700 records the storage peaked at 294 to
 the insert buffer, which D fills, so the decisions stop until D's literal
 records flow. This is a probe of ten patterns, not a bound.
 
+The premise does not hold. ``lead_dry`` (runs/formal.rst) gives a trace from
+reset in which a beat takes the engine's command lane while a command waits
+and the literal lane is empty, and the lane also runs dry whenever the
+packer takes the engine's lanes at every beat. So 600 is the most that a
+run needed, not a bound (*PSEL interface*, Coder storage). Three more probes
+by hand, in a copy of the checkout outside it, played the storage plan in
+the ``+test=workload`` run of the simulation that ``make lead-assume``
+builds, with ``+coder_workload +coder_records=2000``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - coder storage, worst engine
+   * - the storage plan on link 5, the other links one literal each, so the
+       packer serves engine 5 at every beat
+     - 496
+   * - the leadmax plans on all six links, without the coder's holding of
+       credits
+     - 571
+   * - on link 5 a run of 2,049 literals that ends its stream, then 500
+       streams of one literal each, the other links one literal each
+     - 310
+
+The first and the third match ``make storage-model`` (496 and 310), which
+runs the proof's harness with the same decisions. In the third, the streams
+behind the run start in consecutive cycles, but each takes a place in the
+run queue, which holds 8 runs until the run of 2,048 has been read, so only
+8 streams pass before it.
+
+``make lead-assume`` passed its 12 runs at 5dfef81 with the scorer's rules
+R10 to R12 added to its checkers. Each rule failed once in the
+``+test=lit2copy +seed=9`` run on a copy of the RTL with one line of the
+scorer changed: a copy at every first decision, a copy at every last
+decision, and a copy of length 2 that covers no decision::
+
+    psel_top_tb.dut.u_eng0.u_lead_check: R10 a stream's first decision is not a literal
+    psel_top_tb.dut.u_eng0.u_lead_check: R11 a copy is the last decision of its stream
+    psel_top_tb.dut.u_eng0.u_lead_check: R12 the decision after a copy is not covered
+
 Core reset behind a table load
 ------------------------------
 
