@@ -905,13 +905,13 @@ checker refutes it from reset in ten steps, under the scorer's rules below
 (``lead_dry`` in ``make formal``): a stream of a literal, a copy and a
 covered last position, then a stream of one literal. The copy's command
 reaches the packer before its literal record, whose path through the insert
-buffer is longer, and the stream end and the next stream's start are taken
-while the literal lane is empty. Over longer runs the lane also runs dry
-whenever the packer serves the engine at every beat, because the words on
-hand are refilled more slowly than seven bytes a cycle: in the model below,
-with a copy at every decision behind the run of 2,048 and the other engines
-idle, 112 beats took a command while a command waited and the literal lane
-was empty.
+buffer is longer, and the next beat takes the stream end while the literal
+lane is still empty. Over longer runs the lane also runs dry
+whenever the packer serves the engine at every beat, because a long run's
+literal records then come out more slowly than one a cycle: in the model
+below, with a copy at every decision behind the run of 2,048 and the other
+engines idle, 112 beats took a command while a command waited and the
+literal lane was empty.
 
 Beats that find the literal lane empty let the command lane get further
 ahead, so the storage depends on how fast the engine makes command records,
@@ -929,8 +929,8 @@ behind the run, because each such stream takes a place in the run queue,
 which holds 8 runs until the long run has been read. The property checker,
 given every proved invariant and the scorer's rules, did not decide the
 bound of 600 within its time limit. A proof would need to bound how fast
-the command lane can fill beats that the literal lane leaves empty, which
-no invariant of one step captures; it stays open.
+the command lane can fill beats that the literal lane leaves empty, and no
+invariant of one step was found that states it; it stays open.
 
 Register file
 -------------

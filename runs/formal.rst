@@ -40,10 +40,10 @@ Attempts
 Run
 ---
 
-``make formal FORMAL_JOBS=5`` at 39fa20f, which added the collector's
-pacing, outside CI because it takes longer than five minutes. It ran at low
-priority beside the release run, so its time is longer than the 365 s of
-its 68 lead tasks at 77088f4:
+``make formal`` at 5c660b7, which added the coder storage's checks (below),
+outside CI because it takes longer than five minutes: 73 tasks, 358 s with
+6 jobs. Earlier runs: 71 tasks at 39fa20f (661 s with 5 jobs at low
+priority beside a release run), 68 lead tasks at 77088f4 (365 s).
 
 .. list-table::
    :header-rows: 1
@@ -71,18 +71,34 @@ its 68 lead tasks at 77088f4:
        counted
      - 2 FAIL
      - 2 FAIL
+   * - coder storage: the derivation's premise under the scorer's rules
+       (``lead_dry``), and the storage check with a bound of 2
+       (``storage_low``)
+     - 2 FAIL, each on its named assertion
+     - 2 FAIL
 
 ::
 
-    PASS  lead_bound             expected PASS got PASS       47.0 s
-    PASS  lead_bound_below       expected FAIL got FAIL       84.3 s  failed: _witness_.check_7750
-    PASS  pack                   expected PASS got PASS        3.7 s
-    PASS  pack_below             expected FAIL got FAIL        9.2 s  failed: g_engine[1].pack_ahead
-    PASS  pack_dry               expected FAIL got FAIL        7.2 s  failed: g_engine[0].pack_start
-    formal: PASS, 71 tasks, lead bound 313, owed bound 305, 661 s with 5 jobs
+    PASS  lead_bound             expected PASS got PASS       15.5 s
+    PASS  lead_bound_below       expected FAIL got FAIL       17.2 s  failed: _witness_.check_7750
+    PASS  pack                   expected PASS got PASS        1.2 s
+    PASS  pack_below             expected FAIL got FAIL        1.5 s  failed: g_engine[0].pack_ahead
+    PASS  pack_dry               expected FAIL got FAIL        1.5 s  failed: g_engine[0].pack_start
+    PASS  lead_dry               expected FAIL got FAIL       16.6 s  failed: lead_dry
+    PASS  storage_low            expected FAIL got FAIL       21.3 s  failed: storage_wait
+    formal: PASS, 73 tasks, lead bound 313, owed bound 305, 358 s with 6 jobs
 
-The pacing is the property that the coder's storage of 600 records rests on
-(*PSEL interface*, Lead bound): counted from any beat on, while an engine's
+The same commit rewrote the queue sums' ring indexes in the harness from a
+size cast of the signed loop index, ``3'(p + 1)``, to ``(p + 1) % 8``. The
+simulator reads the cast as a negative index for p of 3 to 6, outside the
+array, and reads 0 there; the checker reads it as the slot after p. A
+property check by hand on an eight-entry array (``a[3'(p + 1)] ==
+a[(p + 1) % 8]`` for every p, a bounded search of three steps from any
+array contents) confirmed the checker's reading, so the earlier proofs meant what they say; the new form reads
+alike in both.
+
+The pacing is the property that the derivation of the coder's 600 records
+rests on (*PSEL interface*, Coder storage): counted from any beat on, while an engine's
 literal lane holds a record at the packer at every beat, the beats take at
 most one command-lane record of the engine more than literal-lane records,
 and after one more the next beat starts with the literal lane. The failing
@@ -156,3 +172,63 @@ Strengthening invariants
      - the demand moves with the record
    * - every lane's credits, records and returns in flight add up to 8
      - each lane has eight credits
+
+Coder storage
+-------------
+
+The coder's storage (*PSEL interface*, Coder storage) has no proved bound.
+Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - method
+     - result
+   * - S1
+     - derive 600 from the lead's storage and the collector's pacing
+       (``pack``), which holds while the literal lane has a record at the
+       packer at every beat
+     - the premise fails: ``lead_dry`` finds, from reset in ten steps and
+       under the scorer's rules, a stream of a literal, a copy and a covered
+       last position followed by a stream of one literal; the copy's
+       command is packed first, and the next beat takes the stream end
+       while the copy's literal record is still on its way
+   * - S2
+     - check the storage directly in the lead proof's model: follow one
+       freely chosen command from its beat to its last literal record and
+       bound the records that an in-order coder holds (``LEAD_STORAGE``)
+     - the check works (with a bound of 2 it fails from reset,
+       ``storage_low``), but the model's decisions need more than 600: a
+       copy at every decision behind a run of 2,048 needs 697
+       (``make storage-model`` below), so 600 cannot be proved in it
+   * - S3
+     - the same check under the scorer's rules (``BUILD_RULES``), every
+       proved invariant of the builder and the lead assumed
+       (``LEAD_ASSUMED``), unbounded with ABC's ``pdr``
+       (``run_formal.py --storage 600``, time limit 3,600 s)
+     - undecided: no verdict at the 3,600 s limit, with ``pdr`` at frame
+       23, run at 5c660b7 with one job; an earlier run on the harness
+       before that commit's rewrite of the ring indexes stopped the same
+       way at frame 19
+
+Why S3 is hard: whether the coder's storage stays within 600 depends on
+rates, how fast the engine can make command records against how fast its
+literal lane refills beats, over hundreds of cycles. The lead's proof
+needed only where records can be; this needs how fast they move, and no
+invariant of one step was found that states it.
+
+``make storage-model`` at ff9b4e6::
+
+    copies               peak  697 (404 commands, 293 literal records), worst lead 293, 112 dry beats took a command; rules not kept, others 0%
+    covered_copies       peak  496 (203 commands, 293 literal records), worst lead 293, 56 dry beats took a command; rules kept, others 0%
+    covered_copies_load  peak  587 (294 commands, 293 literal records), worst lead 293, 0 dry beats took a command; rules kept, others 50%
+    streams              peak  310 (17 commands, 293 literal records), worst lead 294, 501 dry beats took a command; rules kept, others 0%
+    STORAGE MODEL PASS
+
+(each line cut after the other engines' share; storage_model.txt in the
+build folder holds the programs' descriptions). A dry beat here is one that
+took the engine's command-lane record while a command waited and the
+literal lane was empty. With a program that breaks the scorer's rules
+marked as keeping them, the bench stopped at its first decision after a
+copy that was not covered, as it must.
