@@ -25,6 +25,12 @@ SIM_TWO_STATE = $(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal --x-i
 	-f "$$SIM_FILES" --top-module "$$SIM_TOP" -Mdir "$$SIM_DIR" && "$$SIM_DIR/V$$SIM_TOP" +verilator+rand+reset+2 $$SIM_ARGS
 export SIM_FOUR_STATE SIM_TWO_STATE
 
+# regular expressions for the simulator's log: a line that reports a failure, and the simulator's own lines after
+# the end of a run
+SIM_FAILURE = %Error|%Fatal|Assertion failed
+SIM_OWN_LINE = ^-[ ]
+export SIM_FAILURE SIM_OWN_LINE
+
 # equivalence of a final netlist with the RTL: design description, netlist, constraints, output folder, views of hardened blocks
 EQUIV_SCRIPT := tools/equiv.py
 EQUIV_BUDGET ?= 600
