@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "power"))
 import simulate  # noqa: E402
 from power import PowerError, sram_models  # noqa: E402
 
-FAILURE = re.compile(r"%Error|%Fatal|Assertion failed|BENCH FAIL")
+FAILURE = re.compile(r"BENCH FAIL")
 COUNTS = re.compile(r"^LEAD ASSUME \S+: (\d+) (decisions|edges of lane credits|south credits returned)"
                     r"(?:, (\d+) skipped edges)?")
 
@@ -25,9 +25,9 @@ def run_name(plusargs):
 
 def verdict(code, log):
     """Pass only on exit code 0, no error in the log and BENCH PASS as the bench's last line."""
-    # after $finish come the checkers' counts and the simulator's own lines, which start with "- "
-    bench = [line for line in log if line.strip() and not line.startswith(("- ", "LEAD ASSUME "))]
-    errors = [line.strip() for line in log if FAILURE.search(line)]
+    # after $finish come the checkers' counts and the simulator's own lines
+    bench = [line for line in log if line.strip() and not line.startswith("LEAD ASSUME ") and not simulate.own_line(line)]
+    errors = simulate.failures(log) + [line.strip() for line in log if FAILURE.search(line)]
     if errors:
         return False, errors[0]
     if code != 0:

@@ -78,7 +78,7 @@ def main():
     except simulate.SimulationError as error:
         print(f"STORAGE MODEL FAIL: {error}")
         return 1
-    errors = [line.strip() for line in log if re.search(r"%Error|%Fatal|Assertion failed|STORAGE MODEL FAIL", line)]
+    errors = simulate.failures(log) + [line.strip() for line in log if "STORAGE MODEL FAIL" in line]
     found = {int(m.group(1)): m for m in (LINE.search(line) for line in log) if m}
     rows = []
     for number, (name, _, load, rules, what) in enumerate(PROGRAMS):

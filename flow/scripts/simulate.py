@@ -80,6 +80,25 @@ def rtl_files(description):
     return [os.path.join(ROOT, path) for path in design(description)["files"]]
 
 
+def log_pattern(name):
+    """A regular expression for the simulator's log, from the environment that the make include of the tools sets."""
+    value = os.environ.get(name)
+    if not value:
+        raise SimulationError(f"{name} is not set; the make include of the tools defines it")
+    return re.compile(value)
+
+
+def failures(log):
+    """The lines of a log that report a failure of the simulator or of an assertion."""
+    pattern = log_pattern("SIM_FAILURE")
+    return [line.strip() for line in log if pattern.search(line)]
+
+
+def own_line(line):
+    """Whether a line is one of the simulator's own, written after the end of a run."""
+    return bool(log_pattern("SIM_OWN_LINE").search(line))
+
+
 def run(command, files, top, folder, plusargs=()):
     """Run the simulator on a file list; returns the exit code and the lines of its log."""
     template = os.environ.get(command)
