@@ -352,6 +352,64 @@ module psel_build_env
   assign lane_after_record = u_build.rec_copy ? 3'd0 : (u_build.rec_literal ? u_build.rec_run[2:0] + 3'd1 : u_build.rec_run[2:0]);
   assign predicted_write = decide_valid && (!u_build.rec_valid || lane_after_record != 3'd0 || decide_last);
 
+  // Starved cycles of the literal lane, for the coder storage's bound: the lane has a credit and owes records, but
+  // the words on hand do not make a record. Each step obeys
+  //   2 starved - emit - 2 word_write - 3 (issue & starting) <= phi(before) - phi(after),
+  // with phi from 0 to 4 (BUILD_STARVE below), so over any interval twice the starved cycles are at most the
+  // records emitted, twice the words written, three times the runs started, and 4.
+  logic starved;
+  logic [2:0] starve_phi;
+
+  assign starved = (u_build.lit_credits != '0) && !u_build.ready &&
+                   (u_build.hold_count != '0 || u_build.pending || u_build.fetch_left != '0 || u_build.run_count != '0);
+
+  // the potential: how far the words on hand are from making a record in each cycle
+  always_comb begin
+    if (u_build.hold_count == 2'd0) begin
+      starve_phi = u_build.pending ? 3'd2 : 3'd1;
+    end else if (u_build.hold_count == 2'd1 && !u_build.hold_last[0]) begin
+      if (u_build.pending) begin
+        starve_phi = (u_build.offset != '0) ? 3'd2 : 3'd0;
+      end else begin
+        starve_phi = (u_build.offset != '0) ? 3'd4 : 3'd1;
+      end
+    end else if (u_build.hold_count == 2'd2 && !u_build.pending && !u_build.hold_last[0] && !u_build.hold_last[1] &&
+                 u_build.offset != '0) begin
+      starve_phi = 3'd1;
+    end else begin
+      starve_phi = 3'd0;
+    end
+  end
+
+`ifdef BUILD_STARVE
+  // one step from any state that keeps the proved invariants; STARVE_WEAK charges a word written one starved cycle
+  // less and must fail
+`ifdef STARVE_WEAK
+  localparam int STARVE_WRITE = 1;
+`else
+  localparam int STARVE_WRITE = 2;
+`endif
+  logic starve_seen = 1'b0;
+  int starve_weight;
+  int last_weight;
+  logic [2:0] last_phi;
+
+  assign starve_weight = 2 * int'(starved) - int'(u_build.emit) - STARVE_WRITE * int'(u_build.word_write)
+                         - 3 * int'(u_build.issue & u_build.starting);
+
+  always_ff @(posedge clk) begin
+    starve_seen <= rst_nq;
+    last_weight <= starve_weight;
+    last_phi <= starve_phi;
+  end
+
+  always_comb begin
+    if (rst_nq && starve_seen) begin
+      starve_step: assert (last_weight <= int'(last_phi) - int'(starve_phi));
+    end
+  end
+`endif
+
 `ifdef BUILD_STEP
   // the step's first cycle split by what it does to the records owed, for the solver
   always_comb begin

@@ -459,6 +459,37 @@ module psel_lead_formal
   end
 `endif
 
+`ifdef LEAD_STARVED
+  // A beat that finds the engine's literal lane empty at the packer while a command already taken waits for
+  // literal records (lead above 0) follows a starved cycle of the builder two edges before: the lane had a credit
+  // and owed records, but made none. The coder storage's bound counts such beats by the starved cycles.
+  logic [1:0] starve_history = 2'd0;
+  logic starved_q1;
+  logic starved_q2;
+
+  always_ff @(posedge clk) begin
+    if (starve_history != 2'd2) begin
+      starve_history <= starve_history + 2'd1;
+    end
+    starved_q1 <= u_env.starved;
+    starved_q2 <= starved_q1;
+  end
+
+  // LEAD_STARVED_ANY drops the test of the lead and must fail
+`ifdef LEAD_STARVED_ANY
+  localparam bit STARVED_ANY = 1'b1;
+`else
+  localparam bit STARVED_ANY = 1'b0;
+`endif
+
+  always_comb begin
+    if (rst_n && starve_history == 2'd2 && u_collect.beat_load && !u_collect.lane_valid[LIT_LANE] &&
+        (STARVED_ANY || lead > 14'sd0)) begin
+      dry_starved: assert (starved_q2);
+    end
+  end
+`endif
+
 `ifdef LEAD_STORAGE
   // The coder's storage while one command X waits: X, the engine's command-lane records taken behind it, and X's
   // literal records taken so far, as a coder that decodes in order holds them. X is any command that calls for

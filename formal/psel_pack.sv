@@ -2,8 +2,10 @@
 // while the engine's literal lane holds a record at the packer at every beat, the beats take at most one
 // command-lane record of the engine more than literal-lane records, and when they have taken one more, the
 // next beat starts at the literal lane. The coder's storage in the specification (PSEL interface, Lead bound)
-// rests on this. Every lane's valid and the coder's credits are left free, so the property holds whatever
-// the engines and the coder do.
+// rests on this. Counted across beats that find the literal lane empty as well, each such beat charged one
+// record (DRY_CHARGE), the same margin holds; the coder storage's bound rests on that form (PSEL interface, Coder
+// storage). Every lane's valid and the coder's credits are left free, so the property holds whatever the engines
+// and the coder do.
 
 module psel_pack_formal
   import psel_pkg::*;
@@ -11,7 +13,10 @@ module psel_pack_formal
   // the margin of command-lane records checked, and whether a beat that finds the literal lane empty ends the
   // count (1) or is counted too (0); the checks that must fail set 0 for either
   parameter int AHEAD = 1,
-  parameter bit STOP_DRY = 1
+  parameter bit STOP_DRY = 1,
+  // with STOP_DRY = 0, whether a beat that finds the literal lane empty is charged one record (1) or counted like
+  // any other (0)
+  parameter bit DRY_CHARGE = 0
 ) (
   input logic clk,
   input logic [ENGINES-1:0] cmd_valid_in,
@@ -84,6 +89,8 @@ module psel_pack_formal
       end else if (u_collect.beat_load) begin
         if (STOP_DRY && !u_collect.lane_valid[LIT_LANE]) begin
           watching <= 1'b0;
+        end else if (DRY_CHARGE && !u_collect.lane_valid[LIT_LANE]) begin
+          net <= (sum - 3'sd1 < -3'sd2) ? -3'sd2 : sum - 3'sd1;
         end else begin
           net <= (sum < -3'sd2) ? -3'sd2 : sum;
         end

@@ -4,7 +4,10 @@
 The invariants are checked as a one-step induction split by group: each task assumes every invariant in a free
 state, takes one step and checks its group, and the base tasks check all of them from reset. Implication tasks
 check a group in the same state as the others. The collector's pacing of a command lane by its literal lane,
-which the coder's storage rests on, is proved unbounded by ABC's pdr. A task passes only on the verdict it
+which the coder's storage rests on, is proved unbounded by ABC's pdr, also with beats at an empty literal lane
+charged. The coder storage's two further lemmas are checked in windows from any state that keeps the proved
+invariants: a beat at an empty literal lane follows a starved cycle of the builder (three cycles, and from reset),
+and the starved cycles obey a potential (one step). A task passes only on the verdict it
 expects; a time-out, an error or an unknown verdict fails.
 """
 
@@ -87,6 +90,10 @@ def tasks(lead_bound, owed_max):
     result.append(task("pack", "pack", "prove", 20, [], [], "PASS", PACK_ENGINE))
     result.append(task("pack_below", "pack", "prove", 20, [], [("AHEAD", 0)], "FAIL", PACK_ENGINE))
     result.append(task("pack_dry", "pack", "prove", 20, [], [("STOP_DRY", 0)], "FAIL", PACK_ENGINE))
+    # counted across beats at an empty literal lane as well, each charged one record, and the same with no margin
+    result.append(task("pack_charged", "pack", "prove", 20, [], [("STOP_DRY", 0), ("DRY_CHARGE", 1)], "PASS", PACK_ENGINE))
+    result.append(task("pack_charged_below", "pack", "prove", 20, [], [("STOP_DRY", 0), ("DRY_CHARGE", 1), ("AHEAD", 0)],
+                       "FAIL", PACK_ENGINE, failing="g_engine[0].pack_ahead"))
     # the coder storage's premise, that the literal lane holds a record at the packer while a command waits, fails
     # under the scorer's rules, and the storage check fails with a bound of 2
     rules = ["-D", "BUILD_ASSUMED", "-D", "BUILD_RULES"]
@@ -94,6 +101,20 @@ def tasks(lead_bound, owed_max):
                        failing="lead_dry"))
     result.append(task("storage_low", "lead", "bmc", 12, rules + ["-D", "LEAD_STORAGE"],
                        lead_params + [("STORAGE_BOUND", 2)], "FAIL", failing="storage_wait"))
+    # the coder storage's bound, step by step: starved cycles of the literal lane by the potential, in one step
+    # from any state that keeps the builder's invariants, and the same with a word written charged too little
+    starve = ["-D", "BUILD_ASSUMED", "-D", "BUILD_FREE", "-D", "BUILD_STARVE"]
+    result.append(task("starve", "build", "bmc", 2, starve, [], "PASS"))
+    result.append(task("starve_weak", "build", "bmc", 2, starve + ["-D", "STARVE_WEAK"], [], "FAIL",
+                       failing="u_env.starve_step"))
+    # a beat at an empty literal lane while a command waits follows a starved cycle two edges before: from reset,
+    # and in every window of three cycles from a state that keeps every proved invariant; with the lead's sign
+    # test dropped it must fail
+    result.append(task("dry_starved_base", "lead", "bmc", 14, owed_common + ["-D", "LEAD_STARVED"], lead_params, "PASS"))
+    result.append(task("dry_starved", "lead", "bmc", 3, owed_common + ["-D", "LEAD_ASSUMED", "-D", "LEAD_FREE",
+                       "-D", "LEAD_STARVED"], lead_params, "PASS"))
+    result.append(task("dry_starved_any", "lead", "bmc", 3, owed_common + ["-D", "LEAD_ASSUMED", "-D", "LEAD_FREE",
+                       "-D", "LEAD_STARVED", "-D", "LEAD_STARVED_ANY"], lead_params, "FAIL", failing="dry_starved"))
     return result
 
 
