@@ -173,26 +173,32 @@ recorded in runs/.
        storage than the specification states deadlocks the link.
      - serious
      - None in the design. The specification bounds the lead at 313
-       literal records per engine, proved for every input. The coder's
-       storage is open: a coder which decodes a command only with its
-       literals must keep at least 600 records, which the directed case
-       needs, but no bound is proved. The derivation that gave 600 assumes
-       that the literal lane never runs dry while a command waits, which
-       the property checker refutes in ten steps; in the proof's decision
-       model a copy at every decision needs 697 records, and under the
-       scorer's rules the checker left 600 undecided. The figures given
-       before, 305 and 595, were the largest that the storage runs
-       reached. The bound needs ten runs of 8 and a run of 1,992 closed
-       behind a long run, with the round robin stopping at the engine's
-       command lane, and the storage of 600 needs a run of 2,048 behind
-       three runs of 8; no storage sequence made either. The directed case
-       ``leadmax`` reaches both, 313 and 600.
-     - ``make formal`` (the bound, the same check failing at 312, and the
-       storage premise failing); ``make storage-model``; ``top:lit2copy``,
-       the storage sequence and the ``leadmax`` case on all six engines
-       against a coder model of 600 records; the lead is checked in every
-       run of the top, and ``make lead-assume`` holds the design to the
-       proof's and the scorer's rules in every run
+       literal records per engine, proved for every input, and the storage
+       of a coder which decodes a command only with its literals at 1,035
+       records per engine, derived from three lemmas that the property
+       checker proves (the round robin's pacing with beats at an empty
+       literal lane charged, such beats following starved cycles of the
+       builder, and a potential on the starved cycles). The most that a
+       run needed is 600, which the directed case needs; whether an input
+       needs more is open, since the bound charges every word written and
+       every starved cycle at its worst. The derivation that first gave
+       600 assumed that the literal lane never runs dry while a command
+       waits, which the property checker refutes in ten steps; in the
+       proof's decision model a copy at every decision needs 697 records,
+       and under the scorer's rules the checker left 600 undecided. The
+       figures given before, 305 and 595, were the largest that the
+       storage runs reached. The lead bound needs ten runs of 8 and a run
+       of 1,992 closed behind a long run, with the round robin stopping at
+       the engine's command lane, and the storage of 600 needs a run of
+       2,048 behind three runs of 8; no storage sequence made either. The
+       directed case ``leadmax`` reaches both, 313 and 600.
+     - ``make formal`` (the lead bound, the same check failing at 312, the
+       storage bound's three lemmas, each also failing when weakened, and
+       the first derivation's premise failing); ``make storage-model``;
+       ``top:lit2copy``, the storage sequence and the ``leadmax`` case on
+       all six engines against a coder model of 600 records; the lead is
+       checked in every run of the top, and ``make lead-assume`` holds the
+       design to the proof's and the scorer's rules in every run
    * - S6
      - A core reset during a load makes the next data word read as a header.
      - serious

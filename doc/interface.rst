@@ -876,61 +876,92 @@ Coder storage
 A coder that decodes a command only once all its literal records are in
 holds, while a command X waits for its literal records, X, the literal
 records of X received so far and the command-lane records received behind
-X. For each engine, besides the beats that its credits cover, it must keep
-at least 600 records: the directed case ``leadmax`` needs all 600 (X of
-2,048 literals and a lead of 307), and with 599 the link stops for good
-once a command waits for a literal record that the coder has no room to
-take. **No bound on this storage is proved.** 600 is the most that any
-run of the design reached; it is not known to be enough for every input.
+X. For each engine, besides the beats that its credits cover, **it never
+needs more than 1,035 records**, for every input: a coder with that storage
+never stops the link for lack of room. The bound is derived below from
+properties that the property checker proves (``make formal``); the steps
+marked by hand count from proved invariants. The most that a run needed is
+600: the directed case ``leadmax`` needs all 600 (X of 2,048 literals and a
+lead of 307), and with 599 the link stops for good. Whether an input can
+need more than 600 is not known (see Gap, below).
 
-The figure comes from this derivation. Let L be the lead just before the
-beat that brings X, X's own records included; L literal records arrive from
-that beat up to X's last one. The round robin paces the command lane by the
-literal lane: counted from any beat on, while the literal lane holds a
-record at the packer at every beat, the beats take at most one command-lane
-record of the engine more than literal-lane records, and when they have
-taken one more, the next beat starts with the literal lane (proved with
-every lane and the coder free). So, while that holds, at most L commands
-arrive behind X before X's last literal record, and the coder holds at most
-r + L records, r being X's record count. When X arrives, its words and the
-words of older runs not yet sent lie in the 259 words of the insert buffer
-and the words on hand, and at most 8 older records are on the lane's
-credits. A word holds at most 2 records, and a run of w words at most
-ceil(8w / 7), so r + L is at most 2 ceil(8w / 7) + 8 + 2 (259 - w) for X of
-w words: 600 for w from 253 to 256 (for 256: 2 x 293 + 8 + 6).
+Let beat b0 take X's command and b1 to bk be the beats after it, up to any
+beat while X waits. Let L be the lead after b0, at most 313 (see Lead
+bound), and r the records that X calls for, at most ceil(2,048 / 7) = 293.
+After bk the coder holds 1 + C + X\ :sub:`r` records: C command-lane
+records of the engine taken at b1 to bk, and X\ :sub:`r` of X's literal
+records, at most r.
 
-The derivation rests on a premise that does not hold: that the literal lane
-holds a record at the packer at every beat while X waits. The property
-checker refutes it from reset in ten steps, under the scorer's rules below
-(``lead_dry`` in ``make formal``): a stream of a literal, a copy and a
-covered last position, then a stream of one literal. The copy's command
+#. **Pacing** (``pack_charged``, proved unbounded with every lane and the
+   coder free): counted from any beat on, the beats take at most one
+   command-lane record of an engine more than literal-lane records, plus
+   one for each beat that finds the engine's literal lane empty at the
+   packer. So C is at most Lit + 1 + D, where Lit, the literal records
+   taken at b1 to bk, is at most L, and D counts the beats among them that
+   find the literal lane empty.
+#. **Empty beats follow starved cycles** (``dry_starved``, from reset and in
+   every window of three cycles from a state that keeps every proved
+   invariant): a beat in cycle t that finds the literal lane empty while a
+   command already taken waits for literal records follows a starved cycle
+   t - 2 of the command builder, one in which the lane had a credit and owed
+   records but the words on hand made none. By hand: X's last record is then
+   made after t - 2, or it would be at the packer in cycle t, and t - 2 is
+   at least one cycle before b0. So D is at most S, the starved cycles from
+   the cycle before b0 up to the one that makes X's last record.
+#. **Starved cycles** (``starve``, one step from any state that keeps the
+   builder's proved invariants): every cycle obeys
+   2 starved - made - 2 written - 3 started <= phi(before) - phi(after),
+   where made counts a literal record, written a word written into the
+   insert buffer, started the first word read of a run, and phi, from 0 to
+   4, is a potential of the words on hand. Summed over the interval of
+   step 2: 2S is at most E + 2W + 3R + 4.
+#. **Counts of the interval** (by hand, from the builder's proved
+   invariants and the lane's order). X's run closed at least two cycles
+   before b0, since a command record reaches the packer two edges after
+   its run closes.
+
+   - E, the records made, at most 305: each is X's or an older run's, owed
+     by closed runs at the interval's start, at most 305 (Lead bound).
+   - R, the runs started, at most 10: the runs up to X not yet started are
+     queued, at most 8, and a later run starts only into the two places of
+     the words on hand that X's last word leaves, which it holds until X's
+     last record is made.
+   - W, the words written, at most 258: the buffer holds at most 256 words,
+     and the words read in the interval are X's and older ones, which were
+     all in the buffer at its start, and at most 2 more.
+
+   So S is at most (305 + 2 x 258 + 3 x 10 + 4) / 2, that is 427.
+
+Together: 1 + C + X\ :sub:`r` <= 1 + (L + 1 + D) + r <= 2 + 313 + 427 + 293
+= 1,035. Every lemma holds with the decisions free (any literal, copy or
+neither at each decision), the other engines free within their credits and
+the coder returning credits at any time, so none of the scorer's rules is
+needed. Each was seen to fail when weakened: ``pack_charged_below`` (no
+margin), ``dry_starved_any`` (without the test of the lead) and
+``starve_weak`` (a written word charged once).
+
+**Gap.** The bound adds the largest lead to the largest run, and charges
+every starved cycle as a beat at an empty literal lane and every written
+word as a starved cycle, although words are written only by literal
+decisions, at most one a cycle, and starved cycles need a lane credit. The
+derivation that gave 600 rested on a premise that does not hold: that the
+literal lane holds a record at the packer at every beat while X waits. The
+property checker refutes it from reset in ten steps, under the scorer's
+rules (``lead_dry`` in ``make formal``): a stream of a literal, a copy and a
+covered last position, then a stream of one literal; the copy's command
 reaches the packer before its literal record, whose path through the insert
-buffer is longer, and the next beat takes the stream end while the literal
-lane is still empty. Over longer runs the lane also runs dry
-whenever the packer serves the engine at every beat, because a long run's
-literal records then come out more slowly than one a cycle: in the model
-below, with a copy at every decision behind the run of 2,048 and the other
-engines idle, 112 beats took a command while a command waited and the
-literal lane was empty.
-
-Beats that find the literal lane empty let the command lane get further
-ahead, so the storage depends on how fast the engine makes command records,
-which the lead proof's decision model does not limit. In that model (any
-literal, copy or neither at each decision), a copy at every decision behind
-the storage plan's run of 2,048 needs 697 records (``make storage-model``),
-so no proof of 600 can use it. The scorer keeps stricter rules, which the
-top testbench checks in every run (``make lead-assume``, rules R10 to R12):
-a stream's first decision is a literal, a copy is never the last decision
-of its stream, and the decision after a copy is covered, since copies are
-at least 2 long. Under them the model's programs needed 496 records with a
-copy at every other decision and the other engines idle, 587 with the other
-engines sending in half of the cycles, and 310 with streams of one position
-behind the run, because each such stream takes a place in the run queue,
-which holds 8 runs until the long run has been read. The property checker,
-given every proved invariant and the scorer's rules, did not decide the
-bound of 600 within its time limit. A proof would need to bound how fast
-the command lane can fill beats that the literal lane leaves empty, and no
-invariant of one step was found that states it; it stays open.
+buffer is longer. Over long runs the lane also runs dry whenever the packer
+serves the engine at every beat, because the words on hand then make
+fewer than one record a cycle. In the proof's decision model a copy at every
+decision behind the storage plan's run of 2,048 needs 697 records
+(``make storage-model``); under the scorer's rules, which the top testbench
+checks in every run (``make lead-assume``, rules R10 to R12: a stream starts
+with a literal, a copy is never last, and the decision after a copy is
+covered), the model's programs needed 496, 587 and 310 records. Checked
+directly under those rules with every proved invariant assumed, the bound
+of 600 was left undecided at the checker's time limit. A sharper bound
+would need the rates of the scorer and of the credits, which no invariant
+of one step states.
 
 Register file
 -------------

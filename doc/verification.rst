@@ -144,11 +144,14 @@ read the released RTL and change none of it:
      - the builder with the collector, the other engines' lanes within
        their credits, the coder's credits, the lead counted per beat at
        the packer, the demand of each command on its way kept beside it, and
-       the invariants of the lanes and of the lead
+       the invariants of the lanes and of the lead; with ``LEAD_STARVED``,
+       the check that a beat at an empty literal lane while a command waits
+       follows a starved cycle of the builder two edges before
    * - ``psel_pack.sv``
      - the collector alone with every lane valid and the coder's credits
        free, and the round robin's pacing of each command lane by its
-       literal lane, which the coder's storage rests on
+       literal lane, also with beats at an empty literal lane charged one
+       record each (``DRY_CHARGE``), which the coder's storage rests on
    * - ``run_formal.py``
      - writes and runs one task for each check, and fails unless each ends
        as it must; with ``--storage N`` it runs only the coder storage's
@@ -233,8 +236,42 @@ scan shift; scan shift is not exercised by the top testbench.
 Coder storage
 -------------
 
-The coder's storage of 600 records (*PSEL interface*, Coder storage) is
-not proved. Three attempts were made:
+The coder's storage is bounded at 1,035 records per engine (*PSEL
+interface*, Coder storage), derived from three lemmas that ``make formal``
+proves, each also run weakened, where it must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lemma
+     - task, method
+     - weakened, must fail
+   * - counted from any beat, the command lane takes at most one record
+       more than the literal lane, plus one for each beat that finds the
+       literal lane empty
+     - ``pack_charged``, ABC's ``pdr`` on ``psel_pack.sv`` with
+       ``DRY_CHARGE``
+     - ``pack_charged_below``, with no margin
+   * - a beat at an empty literal lane while a command waits follows a
+       starved cycle of the builder two edges before
+     - ``dry_starved_base``, 14 cycles from reset; ``dry_starved``, every
+       window of three cycles from a state that keeps every proved
+       invariant (``LEAD_ASSUMED``, ``BUILD_ASSUMED``)
+     - ``dry_starved_any``, without the test of the lead
+   * - 2 starved - made - 2 written - 3 started <= phi(before) -
+       phi(after) in every cycle, phi from 0 to 4
+     - ``starve``, one step from any state that keeps the builder's proved
+       invariants (``BUILD_STARVE`` in ``psel_build_env.sv``)
+     - ``starve_weak``, a written word charged once
+
+The potential phi was found by a longest-path search over a small model of
+the words on hand, which is not part of the project; the checker's step on
+the design is what proves it. The counts of records
+made, runs started and words written in the interval, and the sum, are
+derived by hand in the specification from the builder's proved invariants.
+The bound is not tight: the most that any run needed is 600.
+
+The tight figure of 600 is not proved. Three attempts at it:
 
 #. The derivation from the lead's storage and the round robin's pacing.
    The pacing is proved, but only while the literal lane holds a record at
@@ -253,6 +290,11 @@ not proved. Three attempts were made:
    the builder and the lead assumed, proved with ABC's ``pdr``
    (``run_formal.py --storage 600``). It did not decide within its time
    limit (runs/formal.rst).
+
+The top testbench's coder model keeps 600 records, the figure that the
+directed case needs, not the proved 1,035: at 600 any run that needs more
+than the best figure stops the link and fails, which a model of 1,035
+would not show.
 
 ``make storage-model`` also runs programs that keep the scorer's rules; the
 bench checks the rules at every decision of those programs. Its figures

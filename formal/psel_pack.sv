@@ -1,8 +1,8 @@
 // The collector's round robin paces each engine's command lane by its literal lane: counted from any beat on,
 // while the engine's literal lane holds a record at the packer at every beat, the beats take at most one
 // command-lane record of the engine more than literal-lane records, and when they have taken one more, the
-// next beat starts at the literal lane. The coder's storage in the specification (PSEL interface, Lead bound)
-// rests on this. Counted across beats that find the literal lane empty as well, each such beat charged one
+// next beat starts at the literal lane. The first derivation of the coder's storage rested on this (PSEL
+// interface, Coder storage). Counted across beats that find the literal lane empty as well, each such beat charged one
 // record (DRY_CHARGE), the same margin holds; the coder storage's bound rests on that form (PSEL interface, Coder
 // storage). Every lane's valid and the coder's credits are left free, so the property holds whatever the engines
 // and the coder do.

@@ -1930,7 +1930,7 @@ def long_run_stream(b, short_runs, run, copies):
 # copies and a run D that fills the insert buffer. the bound plan takes the lead to the proved bound: ten
 # runs of 8, three of them in the words on hand and seven queued in the insert buffer, and D of 1,992
 # literals (249 words) closed by a copy, so that the buffer's 256 words hold eight closed runs. the
-# storage plan takes the coder's storage to its derived figure: three runs of 8 on hand and D of 2,048
+# storage plan takes the coder's storage to 600, the most reached: three runs of 8 on hand and D of 2,048
 # that fills the buffer alone and ends by itself. the long runs differ by a literal record from link
 # to link, because with one length everywhere each beat takes an engine's command and literal lanes
 # together, and D's command never arrives ahead of the next literal record. the copies behind D keep

@@ -40,10 +40,11 @@ Attempts
 Run
 ---
 
-``make formal`` at 5c660b7, which added the coder storage's checks (below),
-outside CI because it takes longer than five minutes: 73 tasks, 358 s with
-6 jobs. Earlier runs: 71 tasks at 39fa20f (661 s with 5 jobs at low
-priority beside a release run), 68 lead tasks at 77088f4 (365 s).
+``make formal`` at 728da53, which added the coder storage bound's lemmas
+(below), outside CI because it takes longer than five minutes: 80 tasks,
+395 s with 6 jobs at low priority. Earlier runs: 73 tasks at 5c660b7 (358 s
+with 6 jobs), 71 tasks at 39fa20f (661 s with 5 jobs at low priority beside
+a release run), 68 lead tasks at 77088f4 (365 s).
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +77,34 @@ priority beside a release run), 68 lead tasks at 77088f4 (365 s).
        (``storage_low``)
      - 2 FAIL, each on its named assertion
      - 2 FAIL
+   * - coder storage bound's lemmas: pacing with beats at an empty literal
+       lane charged (``pdr``), such beats following starved cycles (from
+       reset and in three-cycle windows), the potential on starved cycles
+       (one step)
+     - 4 PASS
+     - 4 PASS
+   * - the same lemmas weakened: no margin, no test of the lead, a written
+       word charged once
+     - 3 FAIL, each on its named assertion
+     - 3 FAIL
 
 ::
 
-    PASS  lead_bound             expected PASS got PASS       15.5 s
-    PASS  lead_bound_below       expected FAIL got FAIL       17.2 s  failed: _witness_.check_7750
-    PASS  pack                   expected PASS got PASS        1.2 s
-    PASS  pack_below             expected FAIL got FAIL        1.5 s  failed: g_engine[0].pack_ahead
-    PASS  pack_dry               expected FAIL got FAIL        1.5 s  failed: g_engine[0].pack_start
-    PASS  lead_dry               expected FAIL got FAIL       16.6 s  failed: lead_dry
-    PASS  storage_low            expected FAIL got FAIL       21.3 s  failed: storage_wait
-    formal: PASS, 73 tasks, lead bound 313, owed bound 305, 358 s with 6 jobs
+    PASS  lead_bound             expected PASS got PASS       18.3 s
+    PASS  lead_bound_below       expected FAIL got FAIL       19.4 s  failed: _witness_.check_7785
+    PASS  pack                   expected PASS got PASS        1.8 s
+    PASS  pack_below             expected FAIL got FAIL        1.9 s  failed: g_engine[0].pack_ahead
+    PASS  pack_dry               expected FAIL got FAIL        1.6 s  failed: g_engine[0].pack_start
+    PASS  pack_charged           expected PASS got PASS        1.7 s
+    PASS  pack_charged_below     expected FAIL got FAIL        1.8 s  failed: g_engine[0].pack_ahead
+    PASS  lead_dry               expected FAIL got FAIL       19.9 s  failed: lead_dry
+    PASS  storage_low            expected FAIL got FAIL       23.0 s  failed: storage_wait
+    PASS  starve                 expected PASS got PASS        5.4 s
+    PASS  starve_weak            expected FAIL got FAIL        4.5 s  failed: u_env.starve_step
+    PASS  dry_starved_base       expected PASS got PASS       39.6 s
+    PASS  dry_starved            expected PASS got PASS       21.2 s
+    PASS  dry_starved_any        expected FAIL got FAIL       19.8 s  failed: dry_starved
+    formal: PASS, 80 tasks, lead bound 313, owed bound 305, 395 s with 6 jobs
 
 The same commit rewrote the queue sums' ring indexes in the harness from a
 size cast of the signed loop index, ``3'(p + 1)``, to ``(p + 1) % 8``. The
@@ -104,7 +122,8 @@ most one command-lane record of the engine more than literal-lane records,
 and after one more the next beat starts with the literal lane. The failing
 ``pack_dry`` task shows that the literal lane holding a record is needed:
 counted across a beat that finds it empty, the command lane gets further
-ahead.
+ahead. Charged one record for each such beat, the same margin holds
+(``pack_charged``), which the storage bound of 1,035 uses.
 
 The failing task's counterexample is one state in which every invariant
 holds, the lane's credits hold 8 records, closed runs owe 305 and no
@@ -176,8 +195,9 @@ Strengthening invariants
 Coder storage
 -------------
 
-The coder's storage (*PSEL interface*, Coder storage) has no proved bound.
-Three attempts:
+The coder's storage (*PSEL interface*, Coder storage) is bounded at 1,035
+records per engine by attempt S4 below; the figure of 600, which the
+directed case needs, is not proved. Attempts S1 to S3 aimed at 600:
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +231,23 @@ Three attempts:
        23, run at 5c660b7 with one job; an earlier run on the harness
        before that commit's rewrite of the ring indexes stopped the same
        way at frame 19
+
+S4, at 728da53, bounds the storage instead of proving 600. It splits the
+question into three lemmas that the checker proves and counts that follow
+by hand from proved invariants: the pacing is proved again with each beat
+that finds the literal lane empty charged one record (``pack_charged``);
+each such beat while a command waits follows a starved cycle of the
+builder two edges before (``dry_starved``); and the starved cycles obey a
+potential over each step (``starve``), so that twice their number is at
+most the records made, twice the words written, three times the runs
+started, and 4. Counted over the interval from the cycle before the
+command's beat up to its last record, at most 305 records are made, 258
+words written and 10 runs started, so at most 427 beats find the lane
+empty, and the storage is at most 2 + 313 + 427 + 293 = 1,035. All four
+lemma tasks pass and their three weakened forms fail, in the run above. The
+potential was found by a longest-path search over a small model of the
+words on hand, which is not part of the project; the checker's step proves
+it on the design.
 
 Why S3 is hard: whether the coder's storage stays within 600 depends on
 rates, how fast the engine can make command records against how fast its

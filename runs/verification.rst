@@ -375,7 +375,8 @@ The premise does not hold. ``lead_dry`` (runs/formal.rst) gives a trace from
 reset in which a beat takes the engine's command lane while a command waits
 and the literal lane is empty, and the lane also runs dry whenever the
 packer takes the engine's lanes at every beat. So 600 is the most that a
-run needed, not a bound (*PSEL interface*, Coder storage). Three more probes
+run needed, not a bound; the bound derived later from proved lemmas is
+1,035 (*PSEL interface*, Coder storage; runs/formal.rst). Three more probes
 by hand, in a copy of the checkout outside it, played the storage plan in
 the ``+test=workload`` run of the simulation that ``make lead-assume``
 builds, with ``+coder_workload +coder_records=2000``:
