@@ -179,6 +179,7 @@ ci-checks:
 	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) lead-assume
+	$(MAKE) coder-bound
 	$(MAKE) lead-replay
 	$(MAKE) storage-model
 
@@ -304,6 +305,15 @@ LEAD_ASSUME_DIR := $(BUILD)/lead_assume
 .PHONY: lead-assume
 lead-assume:
 	@$(PYTHON) formal/lead_assume.py --design $(TOP_DESIGN) --out $(LEAD_ASSUME_DIR)
+
+# the top testbench's storage sequence, leadmax case and workload with the coder model at the proved storage bound
+CODER_BOUND := 1035
+CODER_BOUND_DIR := $(BUILD)/coder_bound
+
+.PHONY: coder-bound
+coder-bound:
+	@$(PYTHON) formal/lead_assume.py --design $(TOP_DESIGN) --out $(CODER_BOUND_DIR) \
+		--plusargs "+test=lit2copy +seed=9 +coder_records=$(CODER_BOUND)" "+test=workload +coder_workload +coder_records=$(CODER_BOUND)"
 
 # the top testbench's leadmax case replayed through the lead proof's harness from reset: the harness follows the
 # RTL and meets its assumptions and invariants, the bound holds, and the bound one below fails at the recorded peak

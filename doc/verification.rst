@@ -291,10 +291,14 @@ The tight figure of 600 is not proved. Three attempts at it:
    (``run_formal.py --storage 600``). It did not decide within its time
    limit (runs/formal.rst).
 
-The top testbench's coder model keeps 600 records, the figure that the
-directed case needs, not the proved 1,035: at 600 any run that needs more
-than the best figure stops the link and fails, which a model of 1,035
-would not show.
+The top testbench's coder model keeps 600 records in every run, the figure
+that the directed case needs, not the proved 1,035: at 600 any run that
+needs more than the best figure stops the link and fails, which a model of
+1,035 would not show. ``make coder-bound`` (in CI) runs the storage
+sequence with the ``leadmax`` case (``+test=lit2copy +seed=9``) and the
+workload with the coder model at 1,035 records; both must pass without a
+stall. With 1,034 records no case stops the link, since none needs more
+than 600, so the bound is not shown tight.
 
 ``make storage-model`` also runs programs that keep the scorer's rules; the
 bench checks the rules at every decision of those programs. Its figures
