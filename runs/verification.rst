@@ -377,7 +377,7 @@ and the literal lane is empty, and the lane also runs dry whenever the
 packer takes the engine's lanes at every beat. So 600 is the most that a
 run needed, not a bound; the bound derived later from proved lemmas is
 1,035 (*PSEL interface*, Coder storage; runs/formal.rst). ``make
-coder-bound`` at the commit that added it ran the storage sequence with
+coder-bound`` at 2598a86, which added it, ran the storage sequence with
 ``leadmax`` and the workload against a coder model of 1,035 records, and
 both passed without a stall (storage up to 593 to 600 records an engine in
 ``leadmax``, 595 in the storage sequence, at most 22 in the workload). Three more probes
