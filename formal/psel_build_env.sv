@@ -353,49 +353,47 @@ module psel_build_env
   assign predicted_write = decide_valid && (!u_build.rec_valid || lane_after_record != 3'd0 || decide_last);
 
   // Starved cycles of the literal lane, for the coder storage's bound: the lane has a credit and owes records, but
-  // the words on hand do not make a record. Each step obeys
-  //   2 starved - emit - 2 word_write - 3 (issue & starting) <= phi(before) - phi(after),
-  // with phi from 0 to 4 (BUILD_STARVE below), so over any interval twice the starved cycles are at most the
-  // records emitted, twice the words written, three times the runs started, and 4.
+  // the words on hand make no record.
   logic starved;
-  logic [2:0] starve_phi;
 
   assign starved = (u_build.lit_credits != '0) && !u_build.ready &&
                    (u_build.hold_count != '0 || u_build.pending || u_build.fetch_left != '0 || u_build.run_count != '0);
 
-  // the potential: how far the words on hand are from making a record in each cycle
-  always_comb begin
-    if (u_build.hold_count == 2'd0) begin
-      starve_phi = u_build.pending ? 3'd2 : 3'd1;
-    end else if (u_build.hold_count == 2'd1 && !u_build.hold_last[0]) begin
-      if (u_build.pending) begin
-        starve_phi = (u_build.offset != '0) ? 3'd2 : 3'd0;
-      end else begin
-        starve_phi = (u_build.offset != '0) ? 3'd4 : 3'd1;
-      end
-    end else if (u_build.hold_count == 2'd2 && !u_build.pending && !u_build.hold_last[0] && !u_build.hold_last[1] &&
-                 u_build.offset != '0) begin
-      starve_phi = 3'd1;
-    end else begin
-      starve_phi = 3'd0;
-    end
-  end
-
 `ifdef BUILD_STARVE
-  // one step from any state that keeps the proved invariants; STARVE_WEAK charges a word written one starved cycle
-  // less and must fail
+  // Each step from any state that keeps the proved invariants obeys
+  //   4 starved - 3 made - 4 closed - 8 started <= phi(before) - phi(after),
+  // made a literal record, closed a run, started the first word read of a run, with phi from 0 to 14 from the
+  // generated table, so over any interval four times the starved cycles are at most three times the records made,
+  // four times the runs closed, eight times the runs started, and 14. Literal words written are not charged:
+  // phi counts the seventh literal of the open run's current word. STARVE_WEAK charges a record made 2 and must
+  // fail.
+`include "psel_starve_phi.svh"
+
 `ifdef STARVE_WEAK
-  localparam int STARVE_WRITE = 1;
+  localparam int STARVE_MADE = 2;
 `else
-  localparam int STARVE_WRITE = 2;
+  localparam int STARVE_MADE = 3;
 `endif
   logic starve_seen = 1'b0;
+  logic [4:0] starve_phi;
   int starve_weight;
   int last_weight;
-  logic [2:0] last_phi;
+  logic [4:0] last_phi;
+  logic [2:0] hold_last_used;
 
-  assign starve_weight = 2 * int'(starved) - int'(u_build.emit) - STARVE_WRITE * int'(u_build.word_write)
-                         - 3 * int'(u_build.issue & u_build.starting);
+  // the flags of the words on hand that hold no word, and of the word being read when there is none, are stale
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      hold_last_used[i] = (2'(i) < u_build.hold_count) && u_build.hold_last[i];
+    end
+    starve_phi = starve_phi_of(u_build.hold_count, u_build.pending, u_build.offset, hold_last_used,
+                               u_build.pending && u_build.pending_last,
+                               (u_build.fetch_left == '0) ? 2'd0 : ((u_build.fetch_left == 9'd1) ? 2'd1 : 2'd2),
+                               u_build.run_count != '0, appended[2:0] == 3'd7);
+  end
+
+  assign starve_weight = 4 * int'(starved) - STARVE_MADE * int'(u_build.emit) - 4 * int'(u_build.close_run)
+                         - 8 * int'(u_build.issue & u_build.starting);
 
   always_ff @(posedge clk) begin
     starve_seen <= rst_nq;

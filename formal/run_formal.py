@@ -22,9 +22,9 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 BUILD_FILES = ["formal/psel_sram_free.v", "rtl/psel_pkg.sv", "rtl/psel_cmdbuild.sv",
-               "formal/psel_build_env.sv", "formal/psel_build_formal.sv"]
+               "formal/psel_build_env.sv", "formal/psel_build_formal.sv", "formal/psel_starve_phi.svh"]
 LEAD_FILES = ["formal/psel_sram_free.v", "rtl/psel_pkg.sv", "rtl/psel_lane_fifo.sv", "rtl/psel_collect.sv",
-              "rtl/psel_cmdbuild.sv", "formal/psel_build_env.sv", "formal/psel_lead.sv"]
+              "rtl/psel_cmdbuild.sv", "formal/psel_build_env.sv", "formal/psel_lead.sv", "formal/psel_starve_phi.svh"]
 PACK_FILES = ["rtl/psel_pkg.sv", "rtl/psel_lane_fifo.sv", "rtl/psel_collect.sv", "formal/psel_pack.sv"]
 PACK_ENGINE = "abc pdr"
 TOPS = {"build": ("psel_build_formal", BUILD_FILES), "lead": ("psel_lead_formal", LEAD_FILES),
