@@ -307,7 +307,7 @@ lead-assume:
 	@$(PYTHON) formal/lead_assume.py --design $(TOP_DESIGN) --out $(LEAD_ASSUME_DIR)
 
 # the top testbench's storage sequence, leadmax case and workload with the coder model at the proved storage bound
-CODER_BOUND := 1035
+CODER_BOUND := 879
 CODER_BOUND_DIR := $(BUILD)/coder_bound
 
 .PHONY: coder-bound

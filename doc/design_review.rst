@@ -174,14 +174,14 @@ recorded in runs/.
      - serious
      - None in the design. The specification bounds the lead at 313
        literal records per engine, proved for every input, and the storage
-       of a coder which decodes a command only with its literals at 1,035
+       of a coder which decodes a command only with its literals at 879
        records per engine, derived from three lemmas that the property
        checker proves (the round robin's pacing with beats at an empty
        literal lane charged, such beats following starved cycles of the
        builder, and a potential on the starved cycles). The most that a
        run needed is 600, which the directed case needs; whether an input
-       needs more is open, since the bound charges every word written and
-       every starved cycle at its worst. The derivation that first gave
+       needs more is open, since the bound adds the largest lead to the
+       largest run and charges every starved cycle at its worst. The derivation that first gave
        600 assumed that the literal lane never runs dry while a command
        waits, which the property checker refutes in ten steps; in the
        proof's decision model a copy at every decision needs 697 records,

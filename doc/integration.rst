@@ -519,19 +519,19 @@ at most 31) when the core reset ends. The coder must meet these rules
 - it takes a command's literals as the next ceil(n / 7) literal records of
   the same engine,
 - when it cannot decode a command before the command's literals, it keeps
-  1,035 records for each engine, besides the beats that its credits cover,
+  879 records for each engine, besides the beats that its credits cover,
   the bound proved for every input (below).
 
 The command lane of an engine can run up to 313 literal records ahead of its
 literal lane, a bound proved for every input (*PSEL interface*, Lead bound).
 The testbench's directed case reaches that lead. A coder that decodes a
-command only with all its literal records never needs more than 1,035
+command only with all its literal records never needs more than 879
 records per engine, a bound derived from properties that the property
 checker proves (*PSEL interface*, Coder storage); a coder with that storage
 never stops the link for lack of room. The most that any run of the design
 needed is 600, and the directed case needs all 600; with 599 records the
 testbench's coder model stops the link. Whether an input can need between
-601 and 1,035 records is not known, so a coder with less than 1,035 records
+601 and 879 records is not known, so a coder with less than 879 records
 has no proof that it never stops the link.
 
 Scan

@@ -877,7 +877,7 @@ A coder that decodes a command only once all its literal records are in
 holds, while a command X waits for its literal records, X, the literal
 records of X received so far and the command-lane records received behind
 X. For each engine, besides the beats that its credits cover, **it never
-needs more than 1,035 records**, for every input: a coder with that storage
+needs more than 879 records**, for every input: a coder with that storage
 never stops the link for lack of room. The bound is derived below from
 properties that the property checker proves (``make formal``); the steps
 marked by hand count from proved invariants. The most that a run needed is
@@ -910,11 +910,14 @@ records, at most r.
    the cycle before b0 up to the one that makes X's last record.
 #. **Starved cycles** (``starve``, one step from any state that keeps the
    builder's proved invariants): every cycle obeys
-   2 starved - made - 2 written - 3 started <= phi(before) - phi(after),
-   where made counts a literal record, written a word written into the
-   insert buffer, started the first word read of a run, and phi, from 0 to
-   4, is a potential of the words on hand. Summed over the interval of
-   step 2: 2S is at most E + 2W + 3R + 4.
+   4 starved - 3 made - 4 closed - 8 started <= phi(before) - phi(after),
+   where made counts a literal record, closed a run closed, started the
+   first word read of a run, and phi, from 0 to 18, is a potential of the
+   words on hand, the word being read and whether the open run's current
+   word holds seven literals (a table that a search found and the checker
+   proves). Words of literals written into the insert buffer are not
+   charged: one comes at most once in eight literals, and phi allows for
+   it. Summed over the interval of step 2: 4S is at most 3E + 4K + 8R + 18.
 #. **Counts of the interval** (by hand, from the builder's proved
    invariants and the lane's order). X's run closed at least two cycles
    before b0, since a command record reaches the packer two edges after
@@ -926,24 +929,24 @@ records, at most r.
      queued, at most 8, and a later run starts only into the two places of
      the words on hand that X's last word leaves, which it holds until X's
      last record is made.
-   - W, the words written, at most 258: the buffer holds at most 256 words,
-     and the words read in the interval are X's and older ones, which were
-     all in the buffer at its start, and at most 2 more.
+   - K, the runs closed, at most 18: the run queue holds at most 8 runs and
+     loses one for each run started, so K is at most 8 + R.
 
-   So S is at most (305 + 2 x 258 + 3 x 10 + 4) / 2, that is 427.
+   So S is at most (3 x 305 + 4 x 18 + 8 x 10 + 18) / 4, that is 271.
 
-Together: 1 + C + X\ :sub:`r` <= 1 + (L + 1 + D) + r <= 2 + 313 + 427 + 293
-= 1,035. Every lemma holds with the decisions free (any literal, copy or
+Together: 1 + C + X\ :sub:`r` <= 1 + (L + 1 + D) + r <= 2 + 313 + 271 + 293
+= 879. Every lemma holds with the decisions free (any literal, copy or
 neither at each decision), the other engines free within their credits and
 the coder returning credits at any time, so none of the scorer's rules is
 needed. Each was seen to fail when weakened: ``pack_charged_below`` (no
 margin), ``dry_starved_any`` (without the test of the lead) and
-``starve_weak`` (a written word charged once).
+``starve_weak`` (a record made charged 2).
 
 **Gap.** The bound adds the largest lead to the largest run, and charges
-every starved cycle as a beat at an empty literal lane and every written
-word as a starved cycle, although words are written only by literal
-decisions, at most one a cycle, and starved cycles need a lane credit. The
+every starved cycle as a beat at an empty literal lane, although a beat
+can only gain on the literal lane when the engine has a command record to
+send, which the scorer makes at most once in two decisions under its
+rules. The
 derivation that gave 600 rested on a premise that does not hold: that the
 literal lane holds a record at the packer at every beat while X waits. The
 property checker refutes it from reset in ten steps, under the scorer's

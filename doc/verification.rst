@@ -152,6 +152,10 @@ read the released RTL and change none of it:
        free, and the round robin's pacing of each command lane by its
        literal lane, also with beats at an empty literal lane charged one
        record each (``DRY_CHARGE``), which the coder's storage rests on
+   * - ``starve_potential.py``, ``psel_starve_phi.svh``
+     - the search for the potential of the starved cycles, and the table
+       that it writes, which ``psel_build_env.sv`` reads with
+       ``BUILD_STARVE`` (run by hand; the table is committed)
    * - ``run_formal.py``
      - writes and runs one task for each check, and fails unless each ends
        as it must; with ``--storage N`` it runs only the coder storage's
@@ -236,7 +240,7 @@ scan shift; scan shift is not exercised by the top testbench.
 Coder storage
 -------------
 
-The coder's storage is bounded at 1,035 records per engine (*PSEL
+The coder's storage is bounded at 879 records per engine (*PSEL
 interface*, Coder storage), derived from three lemmas that ``make formal``
 proves, each also run weakened, where it must fail:
 
@@ -258,15 +262,19 @@ proves, each also run weakened, where it must fail:
        window of three cycles from a state that keeps every proved
        invariant (``LEAD_ASSUMED``, ``BUILD_ASSUMED``)
      - ``dry_starved_any``, without the test of the lead
-   * - 2 starved - made - 2 written - 3 started <= phi(before) -
-       phi(after) in every cycle, phi from 0 to 4
+   * - 4 starved - 3 made - 4 closed - 8 started <= phi(before) -
+       phi(after) in every cycle, phi from 0 to 18 (the table in
+       ``psel_starve_phi.svh``)
      - ``starve``, one step from any state that keeps the builder's proved
        invariants (``BUILD_STARVE`` in ``psel_build_env.sv``)
-     - ``starve_weak``, a written word charged once
+     - ``starve_weak``, a record made charged 2
 
-The potential phi was found by a longest-path search over a small model of
-the words on hand, which is not part of the project; the checker's step on
-the design is what proves it. The counts of records
+The potential phi was found by ``starve_potential.py``, a longest-path
+search over a small model of the word reads and of the literals in the open
+run's current word, started from every read state that free writes reach;
+it writes the table as ``psel_starve_phi.svh``, which is committed with it
+and says so. The search only proposes the table; the checker's step on the
+design proves it, in 6 s. The counts of records
 made, runs started and words written in the interval, and the sum, are
 derived by hand in the specification from the builder's proved invariants.
 The bound is not tight: the most that any run needed is 600.
@@ -292,12 +300,12 @@ The tight figure of 600 is not proved. Three attempts at it:
    limit (runs/formal.rst).
 
 The top testbench's coder model keeps 600 records in every run, the figure
-that the directed case needs, not the proved 1,035: at 600 any run that
+that the directed case needs, not the proved 879: at 600 any run that
 needs more than the best figure stops the link and fails, which a model of
-1,035 would not show. ``make coder-bound`` (in CI) runs the storage
+879 would not show. ``make coder-bound`` (in CI) runs the storage
 sequence with the ``leadmax`` case (``+test=lit2copy +seed=9``) and the
-workload with the coder model at 1,035 records; both must pass without a
-stall. With 1,034 records no case stops the link, since none needs more
+workload with the coder model at 879 records; both must pass without a
+stall. With 878 records no case stops the link, since none needs more
 than 600, so the bound is not shown tight.
 
 ``make storage-model`` also runs programs that keep the scorer's rules; the

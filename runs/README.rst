@@ -253,8 +253,9 @@ that answers it.
        1.2); then the derivation's premise refuted by the checker, the
        storage left open with 600 as its best figure, the scorer's rules
        checked in every run, and the proof's model shown to need 697
-       (5c660b7, ff9b4e6, 5dfef81); then the storage bounded at 1,035 by
-       three proved lemmas, 600 still the most reached (728da53)
+       (5c660b7, ff9b4e6, 5dfef81); then the storage bounded for every
+       input by three proved lemmas, at 1,035 (728da53) and, with a
+       sharper potential, at 879 (f95145d), 600 still the most reached
      - verification.rst, South link storage; formal.rst, Coder storage
    * - reset after a table load
      - core resets at gaps 0 to 4 behind a load's last word, checked

@@ -40,10 +40,11 @@ Attempts
 Run
 ---
 
-``make formal`` at 728da53, which added the coder storage bound's lemmas
-(below), outside CI because it takes longer than five minutes: 80 tasks,
-395 s with 6 jobs at low priority. Earlier runs: 73 tasks at 5c660b7 (358 s
-with 6 jobs), 71 tasks at 39fa20f (661 s with 5 jobs at low priority beside
+``make formal`` at f95145d, with the sharper potential of the coder storage
+bound (below), outside CI because it takes longer than five minutes: 80
+tasks, 378 s with 6 jobs at low priority. Earlier runs: 80 tasks at 728da53,
+which added the bound's lemmas (395 s with 6 jobs at low priority), 73 tasks
+at 5c660b7 (358 s with 6 jobs), 71 tasks at 39fa20f (661 s with 5 jobs at low priority beside
 a release run), 68 lead tasks at 77088f4 (365 s).
 
 .. list-table::
@@ -83,30 +84,30 @@ a release run), 68 lead tasks at 77088f4 (365 s).
        (one step)
      - 4 PASS
      - 4 PASS
-   * - the same lemmas weakened: no margin, no test of the lead, a written
-       word charged once
+   * - the same lemmas weakened: no margin, no test of the lead, a record
+       made charged 2
      - 3 FAIL, each on its named assertion
      - 3 FAIL
 
 ::
 
-    PASS  lead_bound             expected PASS got PASS       18.3 s
-    PASS  lead_bound_below       expected FAIL got FAIL       19.4 s  failed: _witness_.check_7785
-    PASS  pack                   expected PASS got PASS        1.8 s
+    PASS  lead_bound             expected PASS got PASS       15.4 s
+    PASS  lead_bound_below       expected FAIL got FAIL       17.5 s  failed: _witness_.check_7761
+    PASS  pack                   expected PASS got PASS        1.4 s
     PASS  pack_below             expected FAIL got FAIL        1.9 s  failed: g_engine[0].pack_ahead
-    PASS  pack_dry               expected FAIL got FAIL        1.6 s  failed: g_engine[0].pack_start
-    PASS  pack_charged           expected PASS got PASS        1.7 s
-    PASS  pack_charged_below     expected FAIL got FAIL        1.8 s  failed: g_engine[0].pack_ahead
-    PASS  lead_dry               expected FAIL got FAIL       19.9 s  failed: lead_dry
-    PASS  storage_low            expected FAIL got FAIL       23.0 s  failed: storage_wait
-    PASS  starve                 expected PASS got PASS        5.4 s
-    PASS  starve_weak            expected FAIL got FAIL        4.5 s  failed: u_env.starve_step
-    PASS  dry_starved_base       expected PASS got PASS       39.6 s
-    PASS  dry_starved            expected PASS got PASS       21.2 s
-    PASS  dry_starved_any        expected FAIL got FAIL       19.8 s  failed: dry_starved
-    formal: PASS, 80 tasks, lead bound 313, owed bound 305, 395 s with 6 jobs
+    PASS  pack_dry               expected FAIL got FAIL        1.7 s  failed: g_engine[0].pack_start
+    PASS  pack_charged           expected PASS got PASS        1.3 s
+    PASS  pack_charged_below     expected FAIL got FAIL        1.6 s  failed: g_engine[0].pack_ahead
+    PASS  lead_dry               expected FAIL got FAIL       18.4 s  failed: lead_dry
+    PASS  storage_low            expected FAIL got FAIL       21.8 s  failed: storage_wait
+    PASS  starve                 expected PASS got PASS        6.3 s
+    PASS  starve_weak            expected FAIL got FAIL        5.9 s  failed: u_env.starve_step
+    PASS  dry_starved_base       expected PASS got PASS       43.3 s
+    PASS  dry_starved            expected PASS got PASS       15.3 s
+    PASS  dry_starved_any        expected FAIL got FAIL       17.2 s  failed: dry_starved
+    formal: PASS, 80 tasks, lead bound 313, owed bound 305, 378 s with 6 jobs
 
-The same commit rewrote the queue sums' ring indexes in the harness from a
+Commit 5c660b7 rewrote the queue sums' ring indexes in the harness from a
 size cast of the signed loop index, ``3'(p + 1)``, to ``(p + 1) % 8``. The
 simulator reads the cast as a negative index for p of 3 to 6, outside the
 array, and reads 0 there; the checker reads it as the slot after p. A
@@ -123,7 +124,7 @@ and after one more the next beat starts with the literal lane. The failing
 ``pack_dry`` task shows that the literal lane holding a record is needed:
 counted across a beat that finds it empty, the command lane gets further
 ahead. Charged one record for each such beat, the same margin holds
-(``pack_charged``), which the storage bound of 1,035 uses.
+(``pack_charged``), which the storage bound of 879 uses.
 
 The failing task's counterexample is one state in which every invariant
 holds, the lane's credits hold 8 records, closed runs owe 305 and no
@@ -195,7 +196,7 @@ Strengthening invariants
 Coder storage
 -------------
 
-The coder's storage (*PSEL interface*, Coder storage) is bounded at 1,035
+The coder's storage (*PSEL interface*, Coder storage) is bounded at 879
 records per engine by attempt S4 below; the figure of 600, which the
 directed case needs, is not proved. Attempts S1 to S3 aimed at 600:
 
@@ -232,22 +233,40 @@ directed case needs, is not proved. Attempts S1 to S3 aimed at 600:
        before that commit's rewrite of the ring indexes stopped the same
        way at frame 19
 
-S4, at 728da53, bounds the storage instead of proving 600. It splits the
-question into three lemmas that the checker proves and counts that follow
-by hand from proved invariants: the pacing is proved again with each beat
-that finds the literal lane empty charged one record (``pack_charged``);
-each such beat while a command waits follows a starved cycle of the
-builder two edges before (``dry_starved``); and the starved cycles obey a
-potential over each step (``starve``), so that twice their number is at
-most the records made, twice the words written, three times the runs
-started, and 4. Counted over the interval from the cycle before the
-command's beat up to its last record, at most 305 records are made, 258
-words written and 10 runs started, so at most 427 beats find the lane
-empty, and the storage is at most 2 + 313 + 427 + 293 = 1,035. All four
-lemma tasks pass and their three weakened forms fail, in the run above. The
-potential was found by a longest-path search over a small model of the
-words on hand, which is not part of the project; the checker's step proves
-it on the design.
+S4 bounds the storage instead of proving 600. It splits the question into
+three lemmas that the checker proves and counts that follow by hand from
+proved invariants: the pacing is proved again with each beat that finds
+the literal lane empty charged one record (``pack_charged``); each such
+beat while a command waits follows a starved cycle of the builder two
+edges before (``dry_starved``); and the starved cycles obey a potential
+over each step (``starve``). The interval counted runs from the cycle
+before the command's beat up to its last record, with at most 305 records
+made, 10 runs started, 18 runs closed and 258 words written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - potential of ``starve``
+     - starved cycles
+     - storage bound
+   * - 728da53
+     - 2 starved - made - 2 written - 3 started, phi 0 to 4, a formula of
+       the words on hand
+     - (305 + 516 + 30 + 4) / 2 = 427
+     - 2 + 313 + 427 + 293 = 1,035
+   * - f95145d
+     - 4 starved - 3 made - 4 closed - 8 started, phi 0 to 18, a table of
+       582 keys that also counts the literals in the open run's current
+       word, so that words written cost nothing
+     - (915 + 72 + 80 + 18) / 4 = 271
+     - 2 + 313 + 271 + 293 = 879
+
+Each lemma task passes and its weakened form fails, in the runs above. The
+table is written by ``formal/starve_potential.py``, a longest-path search
+over a small model of the word reads (340,944 states, about 2 minutes),
+and only proposed by it: the checker's step proves it on the design. The
+first potential was found the same way by hand and written as a formula.
 
 Why S3 is hard: whether the coder's storage stays within 600 depends on
 rates, how fast the engine can make command records against how fast its

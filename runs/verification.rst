@@ -376,11 +376,13 @@ reset in which a beat takes the engine's command lane while a command waits
 and the literal lane is empty, and the lane also runs dry whenever the
 packer takes the engine's lanes at every beat. So 600 is the most that a
 run needed, not a bound; the bound derived later from proved lemmas is
-1,035 (*PSEL interface*, Coder storage; runs/formal.rst). ``make
+879 (*PSEL interface*, Coder storage; runs/formal.rst). ``make
 coder-bound`` at 2598a86, which added it, ran the storage sequence with
-``leadmax`` and the workload against a coder model of 1,035 records, and
-both passed without a stall (storage up to 593 to 600 records an engine in
-``leadmax``, 595 in the storage sequence, at most 22 in the workload). Three more probes
+``leadmax`` and the workload against a coder model of 1,035 records, the
+bound of that commit, and both passed without a stall (storage up to 593
+to 600 records an engine in ``leadmax``, 595 in the storage sequence, at
+most 22 in the workload). Against 879 records, with ``CODER_BOUND`` set to
+the sharper bound, both passed again with the same peaks (COMMIT879). Three more probes
 by hand, in a copy of the checkout outside it, played the storage plan in
 the ``+test=workload`` run of the simulation that ``make lead-assume``
 builds, with ``+coder_workload +coder_records=2000``:
