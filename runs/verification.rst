@@ -382,7 +382,7 @@ coder-bound`` at 2598a86, which added it, ran the storage sequence with
 bound of that commit, and both passed without a stall (storage up to 593
 to 600 records an engine in ``leadmax``, 595 in the storage sequence, at
 most 22 in the workload). Against 879 records, with ``CODER_BOUND`` set to
-the sharper bound, both passed again with the same peaks (COMMIT879). Three more probes
+the sharper bound, both passed again with the same peaks (3904ea8). Three more probes
 by hand, in a copy of the checkout outside it, played the storage plan in
 the ``+test=workload`` run of the simulation that ``make lead-assume``
 builds, with ``+coder_workload +coder_records=2000``:
