@@ -288,3 +288,16 @@ took the engine's command-lane record while a command waited and the
 literal lane was empty. With a program that breaks the scorer's rules
 marked as keeping them, the bench stopped at its first decision after a
 copy that was not covered, as it must.
+
+A search by hand after c49e8cf, with a driver outside the project that runs
+batches of programs through the same bench, tried about 2,700 programs that
+keep the scorer's rules: other engines at 0 to 100% (16 to 35% in steps of
+1), one to four runs of 2,048 or short runs ahead of D, and random tails of
+copies, covered positions, short literal runs and stream ends. The most was
+592 records (299 commands, 293 literal records, 5 to 7 dry beats), with the
+other engines at 20 to 21% and a few streams of one literal right behind D.
+Each such stream puts two command records into one decision but takes a
+place in the run queue, so the trick does not repeat. The figure also moves
+by a few records with the bench's random traffic, which is seeded by the
+program's place in the batch. No program reached 600, and the worst lead
+stayed at 294. This is a search, not a bound.
