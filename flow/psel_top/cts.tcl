@@ -8,6 +8,45 @@ set block [ord::get_db_block]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -root_buf BUFx12_ASAP7_75t_SL -max_skew 30
 
+# The skid registers that capture the north candidate links sit behind clock gates of eight, each with a buffer after
+# it. Each such gate drives its eight registers itself, one size up, so that they take the clock ahead of the mean
+# arrival from which the links' minimum delay counts, and need less hold repair.
+set skid_gates {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set buffers {}
+    set skid_only 1
+    foreach term [$gated getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            set skid_only 0
+            break
+        }
+        lappend buffers $inst
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$load isOutputSignal] && ![string match {*u_skid.entry*} [[$load getInst] getName]]} { set skid_only 0 }
+        }
+    }
+    if {$skid_only && [llength $buffers] == 1} { lappend skid_gates $gate [lindex $buffers 0] }
+}
+foreach {gate buffer} $skid_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $gated
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+}
+puts "cts: [expr {[llength $skid_gates] / 2}] clock gates drive their skid registers without a buffer"
+detailed_placement
+
 # port budgets count from the trees' mean arrival once they are built, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $constraints
@@ -69,7 +108,7 @@ for {set round 0} {$round < 4} {incr round} {
 # repair with the trees
 repair_timing -setup
 # hold is left 10 ps in hand, as in the engine
-repair_timing -hold -hold_margin 10
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -41,7 +41,7 @@ if {$needed} {
     repair_design
     repair_timing -setup -setup_margin 10
     if {[dict get $before hold] < 0} {
-        repair_timing -hold -hold_margin 10
+        repair_hold
     }
     detailed_placement
     check_placement -verbose

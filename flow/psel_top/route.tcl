@@ -21,7 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [file join $build_dir route_congestion.rpt]
