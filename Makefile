@@ -176,6 +176,7 @@ ci: ci-checks ci-flow
 
 ci-checks:
 	$(PYTHON) -m pytest -q model
+	$(PYTHON) flow/scripts/hold_buffers.py --selftest
 	$(SIGNOFF) run signoff/psel_engine.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/psel_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) lead-assume
@@ -226,10 +227,15 @@ power: final-engine final-top
 	$(PYTHON) tests/power/power.py --engine $(ENGINE) --top $(TOP) --out $(POWER_DIR) \
 		--layout "$(PNR) -threads $(THREADS) $(PNR_FLAGS)"
 
-# utilization of the routed engine and SLVT shares per level and over the subsystem
+# utilization of the routed engine and SLVT shares per level and over the subsystem, and the hold buffers of both
+# levels by cause
+# Release 1.2 (REL12R) carried 5,476 hold buffers of 469.27 um2 at the top; release 1.3 keeps at most half of each.
+HOLD_LIMIT := 2738 234.63
 layout-figures: final-engine final-top
 	$(PYTHON) flow/scripts/layout_figures.py --engine $(ENGINE)/final.def --top $(TOP)/final.def \
 		--lef $(ENGINE)/views/psel_engine.lef
+	$(PYTHON) flow/scripts/hold_buffers.py --engine $(ENGINE)/final.v --top $(TOP)/final.v \
+		--lef $(ENGINE)/views/psel_engine.lef --top-limit $(HOLD_LIMIT)
 
 # every level to GDS and the whole sign-off, engine first, then the project's own checks and the hand-off views
 # SIGNOFF_FLAGS=--release applies the release bars, which compare the figures with runs/signoff.csv
