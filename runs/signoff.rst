@@ -369,6 +369,13 @@ is commit 56414d6 on main.
 REL11: release 1.1
 ------------------
 
+Release 1.1 closes the top on the engine's port budgets at all six
+instances. The collector captures each engine lane in plain registers beside
+its engine, the top's flow times the engines from their budget views, and
+the budget check fails where any interface at any instance uses more than
+its budget (runs/layout.rst, R8). The engine's constraints, RTL and layout
+are those of release 1.0.
+
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
 d2a7e92, with ``build/`` empty. The Makefile built the engine at eight
 threads and the top at six. The engine came out with the same DEF as
@@ -417,6 +424,16 @@ against 196.21 mW at full load, 7.70%. Flat timing gave the figures of R8
 (runs/layout.rst), and the budget check the table of R8 in
 runs/budget_use.rst, with the worst setup use 82.8% (``scan_en``, u_eng5).
 The top's picture in runs/ is of this layout (the same DEF as R8).
+
+Flat timing at SS and FF in both modes, the equivalence of both final
+netlists, the scan shift through all 57 chains, the reset check, the SLVT
+shares, the routed engine's utilization and the port budgets were measured
+on the same layouts. CI runs all of these but the power and IR sums on
+every landing. ``make handoff`` collects the views for chip integration,
+among them the top's timing views and constraints that read without the
+sign-off helper, and compares each with its reference (doc/integration.rst).
+The hand-off after the fix ran with the constraints that stand alone
+(fdb2887).
 
 REL12: release 1.2
 ------------------
@@ -516,3 +533,102 @@ wrote from REL12's build, to the csv's rounding, so ``make record`` was not
 run again. The lead proof and its replay are not part of the release
 command; ``make formal`` passed at 39fa20f and ``make lead-replay`` at
 1c264c3 (runs/formal.rst).
+
+Release 1.2 proves the south link's lead bound (doc/interface.rst, Lead
+bound, and runs/formal.rst). Its RTL, constraints and layouts are those of
+release 1.1. The first release run, REL12 at a1aabf2, preceded the
+directed case that reaches the bound, and the layouts of REL12R are those
+of REL12.
+
+The release gave the coder's storage of 600 records as derived from proved
+properties. After the release, the property checker refuted the premise of
+that derivation. A later derivation from three lemmas that the checker
+proves bounds the storage at 879 records per engine (doc/interface.rst,
+Coder storage). Whether any input needs more than 600 is open in
+signoff/pending.
+
+``make formal`` also ran at 5c660b7, 728da53 and f95145d (runs/formal.rst,
+Run). The commits after the release add only to formal/, the make targets,
+CI, the lead checkers, the simulation driver's log patterns (with the make
+include in tools/) and the documents. The release command was not run again
+after signoff/pending gained its row.
+
+Release history and open items in detail
+----------------------------------------
+
+Every release is a commit on main, built and signed off from a clean
+checkout with ``build/`` empty by ``make signoff SIGNOFF_FLAGS=--release``.
+The Makefile builds the engine at eight threads and the top at six, so
+this command rebuilds the released layouts. The release bars compare with
+the figures in runs/signoff.csv, which are written by ``make record`` and
+never by hand. ``make record`` runs the whole sign-off of the engine and
+then of the top with ``--record``. It fails unless the engine's run passed
+whole and the top's recorded power exceeds that of its six engines.
+
+Release 1.0 is recorded in REL, release 1.1 in REL11 and release 1.2 in
+REL12 and REL12R above.
+
+The open and weak points as release 1.2 left them, in detail:
+
+- The top carries 5,476 hold buffers, 4,728 of them on input port paths.
+  On those paths the clock derates on the shared tree get no pessimism
+  credit (runs/layout.rst, Top hold buffers and R8).
+- The top's layout flow holds the engine outputs to their minimum delay at
+  FF only, because its SS budget view carries the setup budget on those
+  arcs. At SS the least margin is 7.8 ps (``cout_cmd``, u_eng2), and only
+  the budget check and sign-off judge it.
+- The layout tool reads an output delay against a reference pin with a
+  clock pessimism credit and the sign-off's timer does not, so the flows
+  time the levels' own output ports differently from sign-off
+  (tools/README.rst, Timer settings).
+- No test fails when the collector's reset mask of the lane valids
+  (``c0_live``) is removed, because the engines' outputs are low within
+  four edges of any reset of the specified length (doc/design_review.rst,
+  L1).
+- The top's timing views keep the clock to output arcs on ``scan_out``,
+  whose functional setup is a false path. Of the stand-alone constraints,
+  only ``func`` at SS is timed against the committed ones
+  (doc/integration.rst, Views).
+- The bench drives random data on the invalid north ports during the idle
+  power windows, so the idle figure is on the high side (runs/layout.rst,
+  R2).
+- The equivalence check pairs no registers one to one, and at the top it
+  checks neither glitches nor the ``clk`` and ``aclk`` crossings. Scan mode
+  is left to the scan shift simulation (doc/integration.rst, Sign-off
+  status).
+- DRC ran on sampled windows, the SRAMs are black boxes in DRC and LVS,
+  and paths through the SRAMs are timed with typical-only views, so those
+  figures are estimates (doc/integration.rst, Sign-off status, and R2
+  above).
+- The coder's storage is bounded at 879 records per engine. The most that
+  any run needed is 600, and whether an input needs more is open
+  (signoff/pending, ``psel:coder_storage``). The bound is derived from
+  three proved lemmas and counts by hand. It adds the largest lead to the
+  largest run and charges every starved cycle of the literal lane at its
+  worst. The derivation that gave 600 assumed that the literal lane holds a
+  record at the packer while a command waits, which the property checker
+  refutes in ten steps (``lead_dry``). In the proof's decision model a copy
+  at every decision needs 697 records, and under the scorer's rules the
+  checker left 600 undecided after its time limit. A sharper bound would
+  need the rates of the scorer and of the credits (doc/interface.rst, Coder
+  storage, and runs/formal.rst, Coder storage). The testbench's coder model
+  keeps 600 records in every run, so a run that needs more fails, and
+  ``make coder-bound`` runs the storage cases against the proved 879. No
+  case can show the link stopping at 878, since no known input needs more
+  than 600.
+- The proof's check with the bound at 312 fails on a single state that
+  meets every invariant, not on a trace from reset, which would take over
+  2,100 cycles. The trace from reset comes from the directed case
+  ``leadmax``. ``make lead-replay`` drives the proof's harness with the top
+  testbench's recording and sees the bound at 312 fail there, but no
+  bounded search found it (runs/formal.rst, Replay of the directed case).
+- ``make lead-assume`` checks the lane credits (rule R7) only while the
+  collector is out of reset, because the collector leaves reset two edges
+  before the engines, whereas the proof resets both on one edge. Its
+  checkers are quiet during scan shift, which the top testbench does not
+  exercise (doc/verification.rst, South link lead).
+- The engine's two surviving control mutants and the top's two surviving
+  mutants change no output by the arguments of runs/verification.rst (The
+  engine's survivors, The top's two survivors). No formal proof was made.
+- Streams of one position in a row are slowed to one command record per
+  cycle (doc/engine_pipeline.rst, Latency).
