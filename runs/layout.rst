@@ -875,3 +875,259 @@ The least minimum-delay margin is on an engine output at SS, where the flow
 times the outputs with the setup budget and so does not hold them to the
 minimum delay. The budget check covers it. The R8 columns are taken from
 runs/budget_use.rst, which has the use of every interface at every instance.
+
+R9: the top's hold buffers halved
+---------------------------------
+
+Release 1.2 (REL12R) routed the top with 5,476 hold buffers. This job cuts
+their count and area at the top to half or less, with the constraints, the
+repair's 10 ps margin at every stage, the engine and the RTL unchanged.
+``make layout-figures`` now counts the hold buffers of both final netlists
+by cause (flow/scripts/hold_buffers.py, which fails on a netlist that it
+cannot read in full). On REL12R's netlists it gives the baseline::
+
+    hold buffers         engine count   area um2        top count   area um2  6 engines count   area um2
+    input ports                  1081      104.7             4733      414.1             6486      628.4
+    scan shift                    439       33.2              713       52.7             2634      199.0
+    engine outputs                  0        0.0               13        1.0                0        0.0
+    others                       1753      149.0               17        1.5            10518      893.8
+    total                        3273      286.9             5476      469.3            19638     1721.2
+    HOLD BUFFERS FAIL: the top holds 5476 hold buffers of 469.3 um2, over 2738 and 234.6 um2
+
+The six engines hold 19,638 hold buffers (1,721 um2), over three times the
+top's, most of them on the engine's internal paths ("others"). They are
+left for a later job, since the engine stays as released.
+
+Reading before hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage of REL12R's top was run again up to the end of setup
+repair, and read at FF before hold repair. Of 3,747 endpoints under the
+repair's 10 ps margin, 3,279 are the D pins of the north links' skid
+registers (``u_skid.entry``), 29.9 ps short of the margin on average and
+-34.7 ps of slack at worst, 464 are scan inputs (4.2 ps short on average)
+and 4 are aclk registers. The worst path from ``cand0`` splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - FF
+   * - reference register's clock, early (nominal 266.7 ps)
+     - 253.4 ps
+   * - skid register's clock, late (nominal 275.0 ps)
+     - 288.8 ps
+   * - of the difference, 5% derates on the two clock paths
+     - 27.1 ps
+   * - of the difference, capture register later than the reference
+     - 8.3 ps
+   * - hold uncertainty and library hold time
+     - 9.3 ps
+   * - port and input buffer
+     - -13.5 ps
+   * - slack, against the repair's margin of 10 ps
+     - -31.2 ps
+
+The 3,210 skid registers sit at the mean arrival (421.4 ps at SS against
+422.2 ps over all 13,605 registers of ``clk``), twelve buffers down the
+tree, behind clock gates of eight registers each. The tree builder put a
+BUFx12 after each of those 408 gates. Their input paths are 13.5 ps long at
+FF, an input buffer beside the skid register, so the placement leaves no
+wire to lengthen other than by moving the registers away from their ports,
+which would trade cells for wire that switches as much; it was not tried.
+The repair chose BUFx2 (3,065) and BUFx4 (2,403) in RVT. At FF, for a
+20 ps input slew and 1.44 fF, the kit's delay cells give more delay per
+area than any buffer that the repair may take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell (RVT)
+     - area (um2)
+     - delay (ps)
+     - ps per um2
+   * - HB1xp67
+     - 0.0583
+     - 20.4
+     - 350
+   * - HB2xp67
+     - 0.0729
+     - 28.4
+     - 390
+   * - HB3xp67
+     - 0.0875
+     - 36.5
+     - 417
+   * - HB4xp67
+     - 0.1021
+     - 45.1
+     - 442
+   * - BUFx2
+     - 0.0729
+     - 17.1
+     - 235
+
+Builds
+~~~~~~
+
+Each build is the top on REL12R's engine views, at six threads, with the
+flow's own slacks after extraction. Counts are those of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - hold buffers
+     - area (um2)
+     - setup (ps)
+     - hold (ps)
+   * - REL12R
+     - release 1.2
+     - 5,476
+     - 469.3
+     - +29.0
+     - +6.9
+   * - H1
+     - hold repair may use HB1xp67 to HB4xp67 (RVT)
+     - 3,297
+     - 255.7
+     - +25.5
+     - +6.7
+   * - H2
+     - H1, skid registers asked for 40 ps less latency (-latency_as_skew)
+     - 3,115
+     - 233.5
+     - +5.7
+     - +7.9
+   * - H3
+     - H1, leaf buffers that drive only skid gates taken out
+     - 4,721 at the clock-tree stage
+     -
+     -
+     -
+   * - H4
+     - hold repair may use HB4xp67 alone
+     - 3,088
+     - 273.2
+     - +24.5
+     - +9.0
+   * - H5
+     - hold repair may use HB1xp67 and HB4xp67
+     - 2,952
+     - 244.4
+     - +20.1
+     - +7.3
+   * - H6
+     - H5, skid registers asked for 20 ps less latency
+     - 3,463 at global route
+     -
+     -
+     -
+   * - H7
+     - H1, each skid gate drives its registers without a buffer
+     - 2,843
+     - 228.0
+     - +15.9
+     - +8.8
+   * - H8 (R9)
+     - H7, with those gates at ICGx2 in LVT
+     - 2,555
+     - 186.9
+     - +26.6
+     - +6.5
+
+H1 replaced chains of two or three buffers with one delay cell and cut the
+count by 40%, but many skid inputs still took two delay cells. The
+delay cells are barred from every other step, so the route stage's setup
+repair still adds BUFx2 where its sizing shortens a hold path.
+
+Asking the tree for an earlier clock at the skid registers did not serve.
+With 40 ps (H2) the tree builder made the rest of the tree later instead:
+the mean arrival moved from 422 to 447 ps, the engines' clock pins from 142
+to 179 ps, the routing stage began 354 ps short of setup, its repair added
+2,000 hold buffers (978 of them on the engine outputs into the collector)
+and setup ended at +5.7 ps. With 20 ps (H6) the mean arrival moved to
+510 ps. Taking out the leaf buffers that drive only skid gates (H3) hung
+about 350 gates on their parents' nets, which slowed the whole branch: the mean
+arrival moved to 434 ps and the clock-tree stage added 4,721 hold buffers,
+so that build was stopped there.
+
+The lead came instead from the buffer after each skid gate. H7 takes it
+out, so that the gate drives its eight registers itself. With ICGx1 in RVT
+the gate is slow under that load. At ICGx2 in LVT (H8) the skid registers
+arrive at 398.8 ps at SS against a mean of 416.9 ps (260.0 against
+269.3 ps at FF), 18 ps ahead, where they had been at the mean. The repair
+then puts one delay cell on most skid inputs. Of H8's 2,555 hold buffers,
+1,802 are on input ports, 719 on scan shift paths, 14 on engine outputs and
+20 elsewhere. SLVT gates (ICGx2 in SLVT, with HB1xp67 and HB4xp67 only)
+gave 2,724 and +10.4 ps of setup, and were not taken.
+
+Levers not taken
+~~~~~~~~~~~~~~~~
+
+- A smaller repair margin, a constraint change or padding of the engine's
+  budgets: each would buy the recovery with a bar's margin.
+- Moving the skid registers away from their ports: wire in place of cells.
+- Reordering the scan chains after the tree: 719 buffers stand on scan
+  shift paths, 403 of them between collector registers and 134 between
+  skid registers. Stitching the chains by clock gate after the tree is the
+  next lever there; it was not tried in this job.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+R9 is H8, built from 9a116ba. Flat timing, port budgets, layout figures and
+power are from ``make flat-timing budgets layout-figures power`` on its
+build; the sign-off slack is ``signoff run ... --only slack,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - REL12R
+     - R9
+   * - top hold buffers
+     - 5,476
+     - 2,555
+   * - their cell area
+     - 469.3 um2
+     - 186.9 um2
+   * - of them on input ports, scan shift, engine outputs, others
+     - 4,733, 713, 13, 17
+     - 1,802, 719, 14, 20
+   * - top standard cells (``make layout-figures``)
+     - 62,543
+     - 59,313
+   * - top's own standard-cell power, full load (``make power``)
+     - 37.03 mW
+     - 33.91 mW
+   * - top's own standard-cell power, idle
+     - 13.39 mW
+     - 11.14 mW
+   * - idle against full load, all standard cells
+     - 7.70%
+     - 6.66%
+   * - top setup and hold, sign-off slack check
+     - +33.6 ps, +5.9 ps
+     - +28.4 ps, +3.9 ps
+   * - flat setup and hold, worst of SS and FF, func and shift
+     - +16.4 ps, +6.9 ps
+     - +16.4 ps, +6.2 ps
+   * - clk insertion delay and skew (flat, SS)
+     - 376 to 466 ps, 89.9 ps
+     - 363 to 463 ps, 100.1 ps
+   * - aclk insertion delay and skew (flat, SS)
+     - 387 to 445 ps, 58.0 ps
+     - 386 to 445 ps, 58.6 ps
+   * - worst setup use of a port budget
+     - 82.8% (``scan_en``, u_eng5)
+     - 81.4% (``scan_en``, u_eng5)
+   * - least minimum-delay margin
+     - 7.8 ps (``cout_cmd``, u_eng2, SS)
+     - 11.5 ps (``cout_cmd``, u_eng2, SS)
+
+The skid registers' lead raises the flat ``clk`` skew by 10 ps, because
+they are now the earliest registers of the subsystem. The top's own power
+falls by 3.1 mW at full load and 2.2 mW idle, with the engines and SRAMs
+unchanged.
