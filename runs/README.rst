@@ -208,6 +208,30 @@ over the core.
      - 0
      - 63.4%
      - signoff.rst (SIGNOFF PASS at both levels with the release bars)
+   * - H1 to H7
+     - d28111f with trial changes to the top's clock-tree and hold
+       settings, not committed
+     - top on the unchanged engine, hold buffer recovery
+     - GDS (H3 stopped after the clock tree, H6 judged at global route)
+     - +5.7 to +25.5
+     - 0
+     - +6.7 to +9.0
+     - none
+     - 0
+     - 2,843 to 3,297 hold buffers
+     - layout.rst, R9
+   * - R9 (H8)
+     - 9a116ba
+     - top on the unchanged engine
+     - GDS, flat timing, port budgets, power, sign-off slack, equivalence,
+       scan, hand-off
+     - +26.6 (sign-off +28.4); flat +16.4
+     - 0
+     - +6.5 (sign-off +3.9); flat +6.2
+     - none
+     - 0
+     - 2,555 hold buffers, 186.9 um2
+     - layout.rst, R9
 
 Review of 976421c
 -----------------
@@ -324,3 +348,29 @@ that answers it.
      - the scripts stop with a message when neither PLATFORM_DIR nor
        FLOW_HOME is set (eb8192b)
      - README.rst
+
+Review of release 1.2
+---------------------
+
+Each finding of the review of release 1.2, with the change, run or test
+that answers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - answer
+     - record
+   * - the top's hold buffers
+     - counted by cause in ``make layout-figures`` (9a9ebea); hold repair
+       with delay cells and the skid registers' clock gates without their
+       buffers (9a116ba): 5,476 to 2,555 buffers, 469.3 to 186.9 um2
+     - layout.rst, R9
+   * - README length
+     - cut to the design, status, releases, commands and open items; the
+       narrative moved to signoff.rst (621c3ad)
+     - README.rst; signoff.rst, Release history and open items in detail
+   * - hold buffers inside the engine
+     - counted by cause at both levels: 3,273 per engine, 19,638 over the
+       six engines, over three times the top's; left for a later job
+     - layout.rst, R9
