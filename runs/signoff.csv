@@ -15,16 +15,16 @@ psel_engine,timed_endpoints,43559
 psel_engine,wire_length_um,418450
 psel_top,bench_latency_cycles,15
 psel_top,bench_throughput_gbps,7.5
-psel_top,cell_area_um2,10427.7
+psel_top,cell_area_um2,10084.5
 psel_top,core_area_um2,169892
 psel_top,die_area_um2,173187
 psel_top,die_aspect,1.45
 psel_top,excepted_endpoints,114
 psel_top,exceptions,3
-psel_top,hold_slack_ns,0.005892
+psel_top,hold_slack_ns,0.003938
 psel_top,period_ns,0.8
-psel_top,power_mw,475.862
-psel_top,setup_slack_ns,0.033648
+psel_top,power_mw,473.159
+psel_top,setup_slack_ns,0.02835
 psel_top,synth_cells,35227
 psel_top,timed_endpoints,78936
-psel_top,wire_length_um,825768
+psel_top,wire_length_um,817753
