@@ -275,28 +275,28 @@ bumps over the block must analyse the drop again.
    * - IR drop, engine
      - 0.383% ``VDD``, 0.380% ``VSS``
      - 0.5%
-     - REL11
+     - REL13
    * - IR drop, top
      - 1.768% ``VDD``, 1.133% ``VSS``
      - 2.5%
-     - REL11
+     - REL13
    * - IR drop, both levels added
      - 2.151% ``VDD``, 1.513% ``VSS``
      - 3%
-     - REL11
+     - REL13
    * - IR drop of the placed top, fed from the bumps
      - 0.60% ``VDD``, 0.70% ``VSS``
      - 2.5%
      - P1 and P2
    * - power of the workload run at TT
-     - 475.9 mW, each engine 74.8 mW, of which 54.0 mW in its SRAMs
+     - 473.2 mW, each engine 74.8 mW, of which 54.0 mW in its SRAMs
      -
-     - REL11
+     - REL13
    * - standard-cell power, all engines idle against full load, TT
-     - 15.1 mW against 196.2 mW (7.70%), idle windows of 1,260 and 1,351
+     - 12.9 mW against 193.1 mW (6.66%), idle windows of 1,260 and 1,351
        cycles with AXI and credit traffic
      - 15%
-     - REL11
+     - REL13
 
 Clocks
 ------
@@ -316,29 +316,29 @@ balanced against the engines' own trees. The ``aclk`` tree is built to the
 insertion delay of the ``clk`` registers beside the register file. The chip
 sees the insertion delay below as the latency of the block's clock pins.
 
-.. list-table:: Clock latency, R8
+.. list-table:: Clock latency, R9
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``aclk``
    * - insertion delay over both levels, flat at SS
-     - 376 to 466 ps, skew 90 ps (79 ps with pessimism removal)
-     - 387 to 445 ps, skew 58 ps (22 ps)
+     - 363 to 463 ps, skew 100 ps (87 ps with pessimism removal)
+     - 386 to 445 ps, skew 59 ps (23 ps)
    * - insertion delay over both levels, flat at FF
-     - 238 to 305 ps, skew 67 ps (61 ps)
-     - 249 to 289 ps, skew 39 ps (17 ps)
+     - 235 to 305 ps, skew 71 ps (64 ps)
+     - 248 to 288 ps, skew 40 ps (17 ps)
    * - mean arrival at the top's port registers, sign-off at SS, TT, FF
-     - 419, 323, 270 ps
-     - 417, 322, 270 ps
+     - 416, 321, 269 ps
+     - 414, 320, 267 ps
    * - top's tree to the engines' ``clk`` pins, flat at SS
-     - at most 152 ps (share 250 ps)
+     - at most 153 ps (share 250 ps)
      -
    * - engine's own tree, flat at SS
      - at most 309 ps (share 400 ps)
      -
    * - flat hold slack at FF, ``clk`` to ``aclk`` and ``aclk`` to ``clk``
-     - 21.87 ps and 39.31 ps
+     - 24.30 ps and 42.01 ps
      -
 
 The limits are 650 ps of insertion delay and 120 ps of skew over both
@@ -552,7 +552,7 @@ port budgets of all six engine instances, the equivalence of both final
 netlists with the RTL and the scan shift through all 57 chains were run on
 the same layouts.
 
-.. list-table:: Sign-off with the release bars, release 1.1 (REL11), commit d2a7e92
+.. list-table:: Sign-off with the release bars, release 1.3 (REL13), commit c889672
    :header-rows: 1
 
    * - item
@@ -568,7 +568,7 @@ the same layouts.
      - 11
      - 15
 
-.. list-table:: Flat timing of both levels, R8, commit 9af5415 (``make flat-timing``)
+.. list-table:: Flat timing of both levels, R9, commit 9a116ba (``make flat-timing``)
    :header-rows: 1
 
    * - corner and mode
@@ -579,23 +579,23 @@ the same layouts.
    * - SS, func
      - +16.36 ps (inside the engines)
      - +28.45 ps
-     - +203.79, +125.61 ps
-     - +310.75, +111.49 ps
+     - +204.94, +124.68 ps
+     - +295.73, +114.83 ps
    * - FF, func
-     - +191.64 ps
-     - +6.89 ps (top)
-     - +451.15, +41.09 ps
-     - +538.71, +41.76 ps
+     - +188.87 ps
+     - +6.20 ps (top)
+     - +453.20, +40.52 ps
+     - +530.70, +42.39 ps
    * - SS, shift
-     - +4096.75 ps
+     - +4166.25 ps
      - +28.45 ps
-     - +4096.75, +125.61 ps
-     - +6191.82, +111.49 ps
+     - +4166.25, +124.68 ps
+     - +6161.91, +114.83 ps
    * - FF, shift
-     - +5530.75 ps
-     - +6.89 ps
-     - +5530.75, +41.09 ps
-     - +6566.36, +41.76 ps
+     - +5566.69 ps
+     - +6.20 ps
+     - +5566.69, +40.52 ps
+     - +6559.12, +42.39 ps
 
 These parts are estimates or were not checked:
 

@@ -232,6 +232,17 @@ over the core.
      - 0
      - 2,555 hold buffers, 186.9 um2
      - layout.rst, R9
+   * - REL13
+     - c889672
+     - both, from a clean checkout
+     - GDS, release sign-off, project checks, hand-off views
+     - +22.7 engine, +28.4 top; flat +16.4
+     - 0
+     - +8.9 engine, +3.9 top; flat +6.2
+     - none
+     - 0
+     - 63.4%
+     - signoff.rst (SIGNOFF PASS at both levels with the release bars)
 
 Review of 976421c
 -----------------

@@ -553,6 +553,65 @@ CI, the lead checkers, the simulation driver's log patterns (with the make
 include in tools/) and the documents. The release command was not run again
 after signoff/pending gained its row.
 
+REL13: release 1.3
+------------------
+
+Release 1.3 halves the top's hold buffers (runs/layout.rst, R9). Hold repair
+at the top may use the kit's delay cells, and the clock gates of the north
+links' skid registers drive their registers without a buffer, so that these
+registers lead the mean arrival from which the links' minimum delay counts.
+The RTL, the constraints, the testbench and the engine are those of release
+1.2. ``make record`` ran on R9's build (16:43 to 18:00) and rewrote the
+top's lines of runs/signoff.csv (c889672); the engine's figures did not
+change::
+
+    RECORD PASS: psel_engine SIGNOFF PASS, whole run, 74.757 mW
+    RECORD PASS: psel_top 473.159 mW over 6 x 74.757 mW, both as recorded in runs/signoff.csv
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran once, without a stop, from
+a clean checkout of commit c889672 with ``build/`` empty, in 97 minutes
+(18:05 to 19:42). Both levels came out with the same DEF as R9's build, and
+the engine with the same DEF as REL12R::
+
+    PASS  coverage     3 of 3 items passed, 73 s
+    PASS  mutants      2 of 2 items passed, 516 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_engine_latency_cycles=11 synth_cells=43656 ... power_mw=74.757 period_ns=0.8 setup_slack_ns=0.022744 hold_slack_ns=0.008943 ...
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  coverage     3 of 3 items passed, 203 s
+    PASS  mutants      2 of 2 items passed, 683 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=7.5 bench_latency_cycles=15 ... cell_area_um2=10084 ... power_mw=473.16 period_ns=0.8 setup_slack_ns=0.02835 hold_slack_ns=0.003938 ...
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 28 s, 66286 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 13 s, 142501 physical cells deleted
+    worst          16.36          28.45         4166.25         28.45          188.87         6.20          5566.69         6.20
+    PORT BUDGETS PASS
+    pass subsystem (6 engines) SLVT share        15.1%  at most 32%
+    HOLD BUFFERS PASS: the top holds 2555 hold buffers of 186.9 um2, within 2738 and 234.6 um2
+    POWER PASS: idle standard-cell power is 6.66% of full load, within 15%
+    pass VDD: 0.383% (psel_engine) + 1.768% (psel_top) = 2.151% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.133% (psel_top) = 1.513% (at most 3.0%)
+    HANDOFF PASS: 30 views of 2 levels at c889672 (clean), manifest build/handoff/manifest.json
+    COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
+
+Flat ``clk`` arrives at 363 to 463 ps at SS, skew 100.1 ps (87.4 ps with
+pessimism removal), and ``aclk`` at 386 to 445 ps, skew 58.6 ps. The top's
+own standard-cell power is 33.9 mW at full load and 11.1 mW idle, against
+37.0 and 13.4 mW in REL12R, from the same workload run. The budget table is
+runs/budget_use.rst, with the worst setup use 81.4% (``scan_en``, u_eng5)
+and the least minimum-delay margin 11.5 ps (``cout_cmd``, u_eng2, SS).
+Coverage and mutants are those of release 1.2: the top's 28 of 30 mutants
+(20 of 20 in control logic) with the same two survivors, 100% of lines and
+99.11% of branches, and the engine's 30 of 30 (18 of 20), 100% and 99.65%.
+Release 1.2 stays buildable from fdb6afa. The lead proof is not part of the
+release command and was not run again, since formal/ and the RTL did not
+change.
+
 Release history and open items in detail
 ----------------------------------------
 
