@@ -73,7 +73,7 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.inputs
 $(eval $(call stage_rules,$(ENGINE),psel_engine,pdn,floorplan,))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,scan,pdn,))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,place,scan,constraints/psel_engine.func.sdc flow/scripts/stitch_scan.py))
-$(eval $(call stage_rules,$(ENGINE),psel_engine,cts,place,constraints/psel_engine.func.sdc))
+$(eval $(call stage_rules,$(ENGINE),psel_engine,cts,place,constraints/psel_engine.func.sdc flow/psel_engine/clock_skew.tcl))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,route,cts,constraints/psel_engine.func.sdc))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,eco,route,constraints/psel_engine.func.sdc))
 $(eval $(call stage_rules,$(ENGINE),psel_engine,final,eco,flow/scripts/merge_gds.py))
@@ -280,9 +280,9 @@ scan-sim: $(ENGINE)/$(SCAN_ENGINE_STAGE).odb $(TOP)/$(SCAN_TOP_STAGE).odb
 		> $(SCAN_DIR)/psel_top_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/psel_top_netlist.log; exit 1; }
 	@status=0; \
 	$(PYTHON) tests/scan/scan_sim.py psel_engine --design $(ENGINE_DESIGN) --netlist $(SCAN_DIR)/psel_engine.v \
-		--order $(ENGINE)/scan_chains.txt --out $(SCAN_DIR)/psel_engine || status=1; \
+		--order $(ENGINE)/scan_order.txt --out $(SCAN_DIR)/psel_engine || status=1; \
 	$(PYTHON) tests/scan/scan_sim.py psel_top --design $(TOP_DESIGN) --netlist $(SCAN_DIR)/psel_top.v \
-		--engine $(SCAN_DIR)/psel_engine.v --order $(ENGINE)/scan_chains.txt --lengths $(TOP)/place.log \
+		--engine $(SCAN_DIR)/psel_engine.v --order $(ENGINE)/scan_order.txt --lengths $(TOP)/place.log \
 		--out $(SCAN_DIR)/psel_top || status=1; \
 	exit $$status
 

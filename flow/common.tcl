@@ -23,6 +23,37 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # the kit's congestion bars, flops without a scan twin, latches and unswapped scan flops stay out of every step
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
+# Hold repair may also take the kit's delay cells HB1xp67 to HB4xp67 in RVT, which the kit's list of fractional-drive
+# cells bars from every other step. One of them gives the delay of a chain of two or three buffers in the area of one.
+# The margin of 10 ps is left in hand at every stage, since hold reads a few ps worse in the flat timing of the top.
+# Cells named in keep are not resized by the repair.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {{keep {}}} {
+    set cells [lmap name $keep { sta::find_instance $name }]
+    if {[llength $cells]} { set_dont_touch $cells }
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+    repair_timing -hold -hold_margin 10
+    set_dont_use [get_lib_cells $::hold_delay_cells]
+    if {[llength $cells]} { unset_dont_touch $cells }
+}
+
+# The buffers on a block's data ports. A delay cell in their place would drive the port with a delay that the load
+# outside sets, while the block's timing views move the port's arcs by its slack at the constraints' load.
+proc port_buffers {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match clkbuf* [$inst getName]]} {
+                lappend names [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
 # corners
 set corners {SS TT FF}
 set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join $flow_dir psel_engine clock_skew.tcl]
 
 read_db $build_dir/place.odb
 read_corners {SS FF}
@@ -17,17 +18,33 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
     -root_buf BUFx12_ASAP7_75t_SL -max_skew 30
 
 # port budgets count from the tree's mean arrival once it is built, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+read_constraints
+
+# Useful skew for hold (layout record R10). The input capture registers lag the mean arrival by about 10 ps at SS,
+# one buffer of fanout one below the level at which the tree balances them against the gated registers: they move
+# up to that buffer's net, where none of them leads the mean by more than 25 ps.
+set mean [register_mean_arrival]
+puts [format "clock skew: mean arrival of the registers %.1f ps at SS" $mean]
+advance_capture_registers $mean 25
+# The chains are stitched again leaf by leaf, so that most shift paths see no skew, and the latest leaf of three
+# neighbours goes first.
+restitch_scan_by_leaf $build_dir/scan_chains.txt $build_dir/scan_order.txt
+detailed_placement
+read_constraints
+report_clock_latency
 
 # repair with the tree
 repair_timing -setup
-# hold is left 10 ps in hand, since the engine's hold reads a few ps worse in the flat timing of the top
-repair_timing -hold -hold_margin 10
+# the port buffers keep their drive (common.tcl, port_buffers)
+repair_hold [port_buffers]
 detailed_placement
 check_placement -verbose
 

@@ -45,7 +45,7 @@ if {$needed} {
     global_route -start_incremental
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin 10
+    repair_hold [port_buffers]
     detailed_placement
     check_placement -verbose
 

@@ -24,7 +24,8 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+# the port buffers keep their drive (common.tcl, port_buffers)
+repair_hold [port_buffers]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt

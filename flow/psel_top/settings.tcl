@@ -51,12 +51,3 @@ proc save_stage {stage} {
     write_db [file join $::build_dir $stage.odb]
     write_def [file join $::build_dir $stage.def]
 }
-
-# Hold repair may also take the kit's delay cells HB1xp67 to HB4xp67 in RVT, which the kit's list of fractional-drive
-# cells bars from every other step. One of them gives the delay of a chain of two or three buffers in the area of one.
-set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc repair_hold {} {
-    unset_dont_use [get_lib_cells $::hold_delay_cells]
-    repair_timing -hold -hold_margin 10
-    set_dont_use [get_lib_cells $::hold_delay_cells]
-}
