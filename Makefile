@@ -229,13 +229,15 @@ power: final-engine final-top
 
 # utilization of the routed engine and SLVT shares per level and over the subsystem, and the hold buffers of both
 # levels by cause
-# Release 1.2 (REL12R) carried 5,476 hold buffers of 469.27 um2 at the top; release 1.3 keeps at most half of each.
-HOLD_LIMIT := 2738 234.63
+# Release 1.3 (REL13) carried 3,273 hold buffers of 286.86 um2 in each engine and 2,555 of 186.94 um2 at the top;
+# release 1.4 keeps at most half of each engine's and no more than the top's.
+ENGINE_HOLD_LIMIT := 1636 143.43
+TOP_HOLD_LIMIT := 2555 186.95
 layout-figures: final-engine final-top
 	$(PYTHON) flow/scripts/layout_figures.py --engine $(ENGINE)/final.def --top $(TOP)/final.def \
 		--lef $(ENGINE)/views/psel_engine.lef
 	$(PYTHON) flow/scripts/hold_buffers.py --engine $(ENGINE)/final.v --top $(TOP)/final.v \
-		--lef $(ENGINE)/views/psel_engine.lef --top-limit $(HOLD_LIMIT)
+		--lef $(ENGINE)/views/psel_engine.lef --engine-limit $(ENGINE_HOLD_LIMIT) --top-limit $(TOP_HOLD_LIMIT)
 
 # every level to GDS and the whole sign-off, engine first, then the project's own checks and the hand-off views
 # SIGNOFF_FLAGS=--release applies the release bars, which compare the figures with runs/signoff.csv

@@ -319,6 +319,8 @@ def main():
     parser.add_argument("--pattern", default=r"hold\d+", help="regular expression of a hold buffer's name")
     parser.add_argument("--top-limit", nargs=2, type=float, metavar=("COUNT", "AREA"),
                         help="largest count and cell area (um2) of the top's hold buffers")
+    parser.add_argument("--engine-limit", nargs=2, type=float, metavar=("COUNT", "AREA"),
+                        help="largest count and cell area (um2) of one engine's hold buffers")
     parser.add_argument("--selftest", action="store_true", help="check the script on a small and a damaged netlist")
     args = parser.parse_args()
 
@@ -364,19 +366,24 @@ def main():
             area = sum(areas.values()) if cause == "total" else areas[cause]
             cells.append(f" {count:16d} {area:10.1f}")
         print(f"{cause:16s}" + "".join(cells))
-    if args.top_limit:
-        if not args.top:
-            print("HOLD BUFFERS FAIL: --top-limit without --top")
+    status = 0
+    for level, limit, given in (("engine", args.engine_limit, args.engine), ("top", args.top_limit, args.top)):
+        if not limit:
+            continue
+        if not given:
+            print(f"HOLD BUFFERS FAIL: --{level}-limit without --{level}")
             return 1
-        count, area = sum(top_counts.values()), sum(top_areas.values())
-        limit_count, limit_area = args.top_limit
+        counts, areas = next((c, a) for name, c, a in levels if name == level)
+        count, area = sum(counts.values()), sum(areas.values())
+        limit_count, limit_area = limit
         if count > limit_count or area > limit_area:
-            print(f"HOLD BUFFERS FAIL: the top holds {count} hold buffers of {area:.1f} um2, "
+            print(f"HOLD BUFFERS FAIL: the {level} holds {count} hold buffers of {area:.1f} um2, "
                   f"over {limit_count:.0f} and {limit_area:.1f} um2")
-            return 1
-        print(f"HOLD BUFFERS PASS: the top holds {count} hold buffers of {area:.1f} um2, "
-              f"within {limit_count:.0f} and {limit_area:.1f} um2")
-    return 0
+            status = 1
+        else:
+            print(f"HOLD BUFFERS PASS: the {level} holds {count} hold buffers of {area:.1f} um2, "
+                  f"within {limit_count:.0f} and {limit_area:.1f} um2")
+    return status
 
 
 if __name__ == "__main__":
