@@ -1,6 +1,13 @@
 include = "signoff/psel_top.limits.toml"
 design = "design.json"
 
+# Every tool's time-out is multiplied by three. The constraint audit of the top runs single-threaded at SS, one
+# session a mode beside the DRC deck: in REL13 it took 2,882 s (func) and 2,946 s (shift) of the 3,600 s allowed,
+# and on a machine that ran the DRC deck 1.7 times slower it passed the time-out. Its time grows with the items that
+# it times one by one (78,380 at the top against 37,056 in the engine, whose audit took 806 s). Three times the
+# time-out leaves the audit 3.7 times its REL13 time.
+patience = 3
+
 # aclk is clk divided by two outside, with aligned rising edges, and the two are timed together
 related_clocks = [["clk", "aclk"]]
 
