@@ -76,6 +76,41 @@ if {$needed} {
     puts "eco: after [violations]"
 }
 
+# Leakage recovery (layout record R10). Setup repair sizes every cell together and leaves SLVT cells on paths with
+# slack to spare. Each SLVT cell outside the clock network whose output keeps over 60 ps of setup slack at SS takes
+# its LVT twin, which has the same footprint and pins, so no wire changes; where the slack through it then falls
+# under 40 ps, it goes back. Cells only slow down, so hold slack only grows.
+proc recover_leakage {} {
+    set swaps {}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [regexp {^(ICG|SDF|DFF|DHL|DLL)} $master]
+            || [string match clkbuf* [$inst getName]]} continue
+        set twin [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+        if {$twin eq "NULL"} continue
+        set out [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        if {$out eq "" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] eq "CLOCK"} continue
+        set pin [sta::find_pin "[$inst getName]/[[$out getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF" || $slack < 60} continue
+        lappend swaps [list $inst $pin $twin [$inst getMaster] $slack]
+    }
+    set kept 0
+    foreach swap [lsort -real -decreasing -index 4 $swaps] {
+        lassign $swap inst pin twin master
+        $inst swapMaster $twin
+        if {[get_property $pin slack_max] < 40} {
+            $inst swapMaster $master
+        } else {
+            incr kept
+        }
+    }
+    puts "eco: $kept of [llength $swaps] SLVT cells with over 60 ps of setup slack now LVT"
+}
+set wns [worst_slack -max]
+recover_leakage
+puts "eco: setup slack [format %.2f $wns] before the leakage recovery, [format %.2f [worst_slack -max]] after"
+
 # a layout with router violations goes no further
 set drc_report [file join $build_dir [expr {$needed ? "eco_drc.rpt" : "route_drc.rpt"}]]
 set channel [open $drc_report]
