@@ -155,12 +155,14 @@ $(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEWS) F
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call run_stage,$(TOP),psel_top,floorplan)
 
-$(eval $(call stage_rules,$(TOP),psel_top,pdn,floorplan,flow/psel_top/settings.tcl))
-$(eval $(call stage_rules,$(TOP),psel_top,scan,pdn,flow/psel_top/settings.tcl))
-$(eval $(call stage_rules,$(TOP),psel_top,place,scan,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
-$(eval $(call stage_rules,$(TOP),psel_top,cts,place,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
-$(eval $(call stage_rules,$(TOP),psel_top,route,cts,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
-$(eval $(call stage_rules,$(TOP),psel_top,eco,route,constraints/psel_top.func.sdc flow/psel_top/settings.tcl))
+# every stage of the top reads the engine's abstract and views, so a new engine redoes each of them
+TOP_ENGINE_INPUTS := $(ENGINE_VIEWS) $(ENGINE_BUDGET_VIEWS)
+$(eval $(call stage_rules,$(TOP),psel_top,pdn,floorplan,flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
+$(eval $(call stage_rules,$(TOP),psel_top,scan,pdn,flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
+$(eval $(call stage_rules,$(TOP),psel_top,place,scan,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
+$(eval $(call stage_rules,$(TOP),psel_top,cts,place,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
+$(eval $(call stage_rules,$(TOP),psel_top,route,cts,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
+$(eval $(call stage_rules,$(TOP),psel_top,eco,route,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
 $(eval $(call stage_rules,$(TOP),psel_top,final,eco,flow/psel_top/settings.tcl flow/scripts/merge_gds.py $(ENGINE)/views/psel_engine.gds))
 
 floorplan-top: $(TOP)/scan.odb
