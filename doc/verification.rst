@@ -52,7 +52,7 @@ The traced chains are compared with the stitched ones:
      - reference
      - compared
    * - engine, 8
-     - ``scan_chains.txt`` of the engine build
+     - ``scan_order.txt`` of the engine build, the chains as stitched again after the clock tree
      - every flop, in order
    * - top ``scan_in[8i+j]``, 48
      - engine chain j

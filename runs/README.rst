@@ -243,6 +243,29 @@ over the core.
      - 0
      - 63.4%
      - signoff.rst (SIGNOFF PASS at both levels with the release bars)
+   * - E1 to E12
+     - 90366fa or ae05447 with the lines that the record gives
+       (runs/r10/trials.tcl), not committed as builds
+     - engine, hold buffer recovery; the top on E2, E6, E7, E9 and E12
+     - GDS
+     - -
+     - -
+     - -
+     - none
+     - 0
+     - 1,458 to 1,868 engine hold buffers
+     - layout.rst, R10
+   * - R10 (E13)
+     - ae05447
+     - both
+     - GDS, flat timing, port budgets, layout figures, power
+     - engine +12.7; flat +13.5
+     - 0
+     - engine +10.5; flat +5.7
+     - none
+     - 0
+     - 1,559 engine and 2,281 top hold buffers
+     - layout.rst, R10
 
 Review of 976421c
 -----------------
@@ -385,3 +408,30 @@ that answers it.
      - counted by cause at both levels: 3,273 per engine, 19,638 over the
        six engines, over three times the top's; left for a later job
      - layout.rst, R9
+
+Review of release 1.3
+---------------------
+
+Each finding on release 1.3, with the change, run or test that answers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - answer
+     - record
+   * - hold buffers inside the engine
+     - delay cells in the engine's hold repair with the port buffers kept,
+       the input capture registers one level up the tree and the scan
+       chains stitched again by leaf (90366fa), and leakage recovery at the
+       ECO (ae05447): 3,273 to 1,559 buffers, 286.9 to 117.0 um2 per
+       engine; ``make layout-figures`` holds each engine to half of
+       REL13's (2535b0b)
+     - layout.rst, R10
+   * - the top's constraint audit ran past its time-out on a slower machine
+     - the top's sign-off configuration has ``patience = 3`` (baeed1b); the
+       audit's times are in the release record
+     - signoff.rst, REL14
+   * - the top's layout kept an old engine's views
+     - every top stage stamps the engine's views (a918974)
+     - layout.rst, R10

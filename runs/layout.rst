@@ -1131,3 +1131,384 @@ The skid registers' lead raises the flat ``clk`` skew by 10 ps, because
 they are now the earliest registers of the subsystem. The top's own power
 falls by 3.1 mW at full load and 2.2 mW idle, with the engines and SRAMs
 unchanged.
+
+R10: the engine's hold buffers halved
+-------------------------------------
+
+Release 1.3 (REL13, c889672) left 3,273 hold buffers of 286.9 um2 in each
+engine, 19,638 over the six instances. This job halves them at the engine
+that all six instances share, with the constraints, the 10 ps margin of
+every hold repair, the RTL and the testbench unchanged. The scripts of the
+reading and the flow lines of the trial builds that the flow does not keep
+are in runs/r10/ (``hold_reading.tcl``, ``hold_cones.tcl``,
+``trials.tcl``).
+
+Where REL13's hold buffers stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/r10/hold_cones.tcl`` follows each hold buffer of REL13's routed
+engine back to the start of its chain and forward through the logic to the
+pins that it reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - buffers
+   * - input ports to the registers that capture them
+     - 1,081
+   * - registers to memory write data (458 of them also reach register D pins)
+     - 1,270
+   * - logic to memory write data, address, chip and write enables
+     - 74
+   * - registers to the next flop's scan input, and ``scan_in`` to the first
+     - 406 and 33
+   * - registers to output ports (``cout_cmd_data``, ``cout_lit_data``, valids)
+     - 372
+   * - registers to register D pins
+     - 37
+
+2,421 of them came from the clock-tree stage's repair and 852 from the
+repair on global routes, where endpoints that the first repair had left
+just above the 10 ps margin fell under it again.
+
+Reading before hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/r10/hold_reading.tcl`` runs REL13's clock-tree stage to the end of
+setup repair and lists every endpoint under the 10 ps margin at FF: 962.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - mean shortfall (ps)
+     - worst slack (ps)
+   * - data and control input ports to their capture registers
+     - 357
+     - 37.6
+     - -40.1
+   * - memory inputs (189 of ``u_cmdcost.u_rows``, 72 of ``u_cmdbuild.u_buffer``, 63 of ``u_litcost.u_cost``, 4 of ``g_dist[4]``)
+     - 328
+     - 25.2
+     - -28.5
+   * - scan inputs between flops
+     - 144
+     - 3.1
+     - -17.0
+   * - output ports
+     - 121
+     - 8.2
+     - -6.5
+   * - scan inputs from the ``scan_in`` ports
+     - 8
+     - 44.5
+     - -63.0
+   * - register to register
+     - 4
+     - 1.4
+     - +8.0
+
+The worst path of each of the four large classes, at FF, with the clock
+paths of launch and capture (or of the register at the mean arrival, from
+which a port's delay counts). Nominal arrivals are the derated ones divided
+by 0.95 or 1.05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (ps)
+     - input port
+     - memory write data
+     - scan link
+     - output port
+   * - path
+     - ``cin_data[52]`` to ``in_data[52]``
+     - ``cmd_hold[183]`` to ``u_rows`` ``wd_in[183]``
+     - ``u_cmdbuild.cmd_data[21]`` to ``ports_open`` SI
+     - ``u_cmdbuild.lit_data[61]`` to ``cout_lit_data[61]``
+   * - early clock (launch or mean)
+     - 169.5
+     - 165.1
+     - 169.8
+     - 169.8
+   * - late clock (capture or mean)
+     - 202.1
+     - 202.9
+     - 207.7
+     - 196.0
+   * - of the difference, the later clock nominally later
+     - 14.1
+     - 19.4
+     - 19.1
+     - 8.0
+   * - of the difference, derates less pessimism removed
+     - 18.5 (none removed)
+     - 8.3 (18.4 less 10.1)
+     - 13.1 (18.8 less 5.7)
+     - 1.4 (18.2 less 16.8)
+   * - uncertainty and library hold, or the output's minimum delay
+     - 8.0 + 5.9
+     - 8.0 + 50.0 (memory model)
+     - 8.0 + 6.0
+     - 8.0 + 50.0
+   * - data path
+     - 12.7 (port, input buffer)
+     - 57.2 (clock to QN 36.2, inverter 19.4)
+     - 29.2 (clock to QN)
+     - 60.9 (flop, inverter, output buffer)
+   * - slack
+     - -33.8
+     - -28.5
+     - -17.0
+     - -6.5
+   * - where the clock paths part
+     - second buffer under the root clock gate
+     - first buffer under the root clock gate
+     - before the root clock gate
+     - third buffer under the root clock gate
+   * - depth of the later clock path
+     - 9 cells, the last two BUFx4, the first of them of fanout one
+     - 9 cells
+     - 12 buffers, on the branch outside the root clock gate
+     - 9 cells, behind a clock gate and its buffer
+
+The engine's tree has 12 levels. Its registers behind clock gates take the
+clock from the gate's own buffer; the tree builder balances the ungated
+input capture registers against them by two more buffers, a BUFx4 of
+fanout one and a leaf BUFx4.
+
+Causes:
+
+- Input ports: the capture registers are ungated and hang at the end of
+  that pair of buffers, 14 ps (nominal) after the mean arrival from which
+  the zero minimum input delay counts; with 18.5 ps of derates that no
+  common path takes back and 13.9 ps of uncertainty and hold, a 12.7 ps
+  input path needs about 38 ps more, three or four buffers each in REL13.
+- Memory inputs: the memory model asks 50 ps of hold, and the memories'
+  clocks arrive 19 ps (nominal) after the gated registers that write them,
+  over a path of one flop and one inverter.
+- Scan links: the chains are stitched by location before the tree, so a
+  link may join a gated register early in the tree to an ungated one at
+  the end of another branch, or to a register on the branch outside the
+  root clock gate.
+- Output ports: the output registers sit behind clock gates, 8 ps ahead of
+  the mean, and the outputs' minimum delay of -50 ps asks their data to
+  hold 50 ps past it; the path falls 6.5 ps short at worst, and more on
+  global routes.
+- The repair on global routes: endpoints repaired to just over the margin
+  on the placement estimate fall under it on global routes and take a
+  second cell.
+
+Builds
+~~~~~~
+
+Each build is the engine at eight threads from REL13's placement, which
+none of the changes touches; counts are ``flow/scripts/hold_buffers.py`` on
+the final netlist, and the top's where it was built on the engine's views.
+E9 is commit 90366fa and R10 (E13) commit ae05447; every other build is
+one of them with the lines given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - engine hold buffers, area (um2)
+     - top hold buffers, area (um2)
+   * - REL13
+     - release 1.3
+     - 3,273, 286.9
+     - 2,555, 186.9
+   * - E1
+     - HB1xp67 to HB4xp67 in the engine's hold repair; capture registers
+       one level up as in ``trials.tcl`` E1 (it moved one); memory clocks
+       up their branch, ``advance_memory_clocks $sram_masters 10 20``;
+       chains stitched again leaf by leaf (``set scan_leaf_run 1``); port
+       buffers not kept (``repair_hold`` without arguments)
+     - 1,609, 117.7
+     -
+   * - E2
+     - E1 with the flow's ``advance_capture_registers``: 349 registers
+       moved, leading the mean by 24.9 ps at most
+     - 1,458, 105.2
+     - 3,125, 236.3 (807 on engine outputs)
+   * - E3
+     - E2, port buffers kept out of the hold repair's resizing
+     - 1,642, 119.1
+     -
+   * - E4
+     - E3, memory guard 10 ps (``advance_memory_clocks $sram_masters 10 10``)
+     - 1,642, 119.1 (no further memory moved)
+     -
+   * - E5
+     - E4, output registers behind a buffer of their own
+       (``trials.tcl`` E5)
+     - 1,781, 127.8
+     -
+   * - E6
+     - E4, leaves in runs of four, latest first (``set scan_leaf_run 4``)
+     - 1,548, 114.0
+     - 3,195, 239.7 (1,106 on engine outputs)
+   * - E7
+     - E6 without the memory clock moves
+     - 1,630, 121.0
+     - 2,203, 164.7
+   * - E8
+     - E7, runs of six
+     - 1,651, 122.3
+     -
+   * - E9
+     - E7, runs of three (90366fa)
+     - 1,559, 117.0
+     - 1,971, 154.7
+   * - E10
+     - E9, each flop links from the net that fed its old successor
+       (``trials.tcl`` E10, ``set scan_window 0``)
+     - 1,697, 126.3
+     -
+   * - E11
+     - E10 with windows of eight flops in the chain's own order
+       (``set scan_window 8``)
+     - 1,868, 134.4
+     -
+   * - E12
+     - E9, ``repair_timing -recover_power 100 -setup_margin 20`` after the
+       route stage's hold repair
+     - 1,559, 117.0 (the same counts of RVT, LVT and SLVT cells)
+     - 2,396, 187.1
+   * - E13 (R10)
+     - E9, SLVT cells with over 60 ps of setup slack take their LVT twins
+       at the ECO (ae05447)
+     - 1,559, 117.0
+     - 2,281, 170.9
+
+What each build showed:
+
+- The delay cells alone (E1) replace chains of two to four buffers: the
+  count fell by half with one capture register moved.
+- A capture register's move to its leaf buffer's parent can only be
+  judged after the move: at 33 of the 36 leaves the parent's own output
+  leads the mean by more than 25 ps, but the registers hung on it arrive
+  later than that output, by their load and wire. With the check on the
+  registers' own arrival after the move (E2), 349 of 357 moved, none
+  leading the mean by more than 24.9 ps.
+- E2's hold repair resized cells into delay cells, port buffers among
+  them: an output driven by HB2xp67 took 55 ps at the constraints' 10 fF, so the budget
+  view moved its arcs by a slack that the top's smaller load does not
+  give, and the top put 807 buffers on engine outputs. Port buffers are
+  kept out of that resizing since E3.
+- Output registers behind a buffer of their own (E5) lagged the mean by
+  over 25 ps in 18 of their 19 clock nets, so only one net kept it.
+- Moving a memory's clock up its branch puts the long wire to the memory
+  on a net higher in the tree: in E6 the engine's latest clock path
+  (``max_clock_tree_path`` at SS) grew from 287.1 to 303.7 ps, the top's
+  tree, which counts the engines' clock pins with it, brought its latest
+  register from 467 to 511 ps (the clock-tree stage's report), and the top
+  took 1,106 buffers on engine outputs. Without
+  it (E7) the top took 2,203. The memory inputs keep delay cells.
+- Stitching by leaf leaves 6,419 of 7,766 links inside one leaf net.
+  Taking the latest of three neighbouring leaves first (E9) turns most
+  other links to launch no earlier than capture. The new links load
+  outputs that the placement's repair had not seen: the clock-tree stage
+  started setup repair at -108.6 ps (REL13: -27.2 ps), and its repair left
+  8,327 SLVT cells against REL13's 7,473, so the six engines' idle power
+  rose from 1.724 to 1.751 mW. Keeping the nets that fed the old links
+  (E10, E11) started setup repair at -39 and -44 ps, but left more SLVT
+  cells and more hold buffers.
+- ``repair_timing -recover_power`` with a setup margin of 20 ps left the
+  counts of each threshold as they were (E12), and the top's hold buffers
+  then passed REL13's area. The ECO's own swap (E13) takes 3,802 of 4,119 SLVT cells
+  with over 60 ps of setup slack to LVT, keeps the flow's worst setup slack
+  at +12.74 ps, and leaves 4,525 SLVT cells.
+
+A first record run on E13 found the top's layout of E9 beside E13's
+engine: the new engine left the top's netlist and floorplan as they were,
+and only the floorplan's stamp held the engine's views. Every top stage now
+stamps them (a918974), and R10's top is the one built on E13's views.
+
+Levers not taken
+~~~~~~~~~~~~~~~~
+
+- Memory clocks moved up their branch: they delay the rest of the branch
+  (E6). A buffer of their own higher in the tree was not tried.
+- Output registers delayed by a buffer of their own (E5).
+- A smaller repair margin, a constraint change, or a margin kept only at
+  the last stage: each would buy the recovery with a bar's margin.
+- The top's chains stitched again by leaf: the top's shift-path buffers
+  are 463 in R10, against 719 in REL13, with the top's flow unchanged.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+R10 is E13, built from ae05447. Flat timing, port budgets, layout figures
+and power are from ``make flat-timing budgets layout-figures power`` on its
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - REL13
+     - R10
+   * - engine hold buffers, area
+     - 3,273, 286.9 um2
+     - 1,559, 117.0 um2
+   * - of them on input ports, scan shift, others
+     - 1,081, 439, 1,753
+     - 424, 162, 973
+   * - six engines' hold buffers, area
+     - 19,638, 1,721.2 um2
+     - 9,354, 702.1 um2
+   * - top hold buffers, area
+     - 2,555, 186.9 um2
+     - 2,281, 170.9 um2
+   * - engine standard cells; SLVT share
+     - 53,186; 14.1%
+     - 51,724; 8.7%
+   * - top standard cells; SLVT share
+     - 59,313; 20.5%
+     - 58,512; 20.3%
+   * - engine utilization
+     - 63.4%
+     - 62.6%
+   * - six engines' standard-cell power, full load (``make power``)
+     - 159.18 mW
+     - 156.43 mW
+   * - six engines' standard-cell power, idle
+     - 1.724 mW
+     - 1.501 mW
+   * - top's own standard-cell power, full load
+     - 33.91 mW
+     - 33.65 mW
+   * - top's own standard-cell power, idle
+     - 11.14 mW
+     - 11.09 mW
+   * - idle against full load, all standard cells
+     - 6.66%
+     - 6.63%
+   * - flat setup and hold, worst of SS and FF, func and shift
+     - +16.4 ps, +6.2 ps
+     - +13.5 ps, +5.7 ps
+   * - clk insertion delay and skew (flat, SS)
+     - 363 to 463 ps, 100.1 ps
+     - 379 to 493 ps, 114.2 ps
+   * - aclk insertion delay and skew (flat, SS)
+     - 386 to 445 ps, 58.6 ps
+     - 414 to 474 ps, 59.7 ps
+   * - worst setup use of a port budget
+     - 81.4% (``scan_en``, u_eng5)
+     - 84.7% (``scan_en``, u_eng5)
+   * - least minimum-delay margin
+     - 11.5 ps (``cout_cmd``, u_eng2, SS)
+     - 5.4 ps (``cout_cmd``, u_eng2, SS)
+
+The engine's power is the standard-cell power of the six instances in the
+top's workload run, less the top's own cells; each engine takes a sixth.
+The engine's outputs now leave with the least delay that its hold margin
+asks, where REL13's repair overshot, so the ``cout_cmd`` and ``cout_lit``
+minimum-delay margins at SS fall to 5.4 and 6.7 ps. The flat ``clk`` skew
+grows by 14 ps to 114.2 of the 120 ps allowed: the input capture
+registers now lead the engine's mean, and the top's tree, which balances
+the engines' clock pins by their latest path, comes later.
