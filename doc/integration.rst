@@ -275,28 +275,28 @@ bumps over the block must analyse the drop again.
    * - IR drop, engine
      - 0.383% ``VDD``, 0.380% ``VSS``
      - 0.5%
-     - REL13
+     - REL14
    * - IR drop, top
-     - 1.768% ``VDD``, 1.133% ``VSS``
+     - 1.752% ``VDD``, 1.122% ``VSS``
      - 2.5%
-     - REL13
+     - REL14
    * - IR drop, both levels added
-     - 2.151% ``VDD``, 1.513% ``VSS``
+     - 2.135% ``VDD``, 1.503% ``VSS``
      - 3%
-     - REL13
+     - REL14
    * - IR drop of the placed top, fed from the bumps
      - 0.60% ``VDD``, 0.70% ``VSS``
      - 2.5%
      - P1 and P2
    * - power of the workload run at TT
-     - 473.2 mW, each engine 74.8 mW, of which 54.0 mW in its SRAMs
+     - 468.9 mW, each engine 74.1 mW, of which 54.0 mW in its SRAMs
      -
-     - REL13
+     - REL14
    * - standard-cell power, all engines idle against full load, TT
-     - 12.9 mW against 193.1 mW (6.66%), idle windows of 1,260 and 1,351
+     - 12.6 mW against 190.1 mW (6.63%), idle windows of 1,260 and 1,351
        cycles with AXI and credit traffic
      - 15%
-     - REL13
+     - REL14
 
 Clocks
 ------
@@ -552,7 +552,7 @@ port budgets of all six engine instances, the equivalence of both final
 netlists with the RTL and the scan shift through all 57 chains were run on
 the same layouts.
 
-.. list-table:: Sign-off with the release bars, release 1.3 (REL13), commit c889672
+.. list-table:: Sign-off with the release bars, release 1.4 (REL14), commit fe727bd
    :header-rows: 1
 
    * - item
@@ -568,7 +568,7 @@ the same layouts.
      - 11
      - 15
 
-.. list-table:: Flat timing of both levels, R9, commit 9a116ba (``make flat-timing``)
+.. list-table:: Flat timing of both levels, REL14, commit fe727bd (``make flat-timing``)
    :header-rows: 1
 
    * - corner and mode
@@ -577,25 +577,25 @@ the same layouts.
      - worst into an engine (setup, hold)
      - worst out of an engine (setup, hold)
    * - SS, func
-     - +16.36 ps (inside the engines)
-     - +28.45 ps
-     - +204.94, +124.68 ps
-     - +295.73, +114.83 ps
+     - +13.49 ps (inside the engines)
+     - +28.24 ps
+     - +175.48, +110.63 ps
+     - +293.63, +119.34 ps
    * - FF, func
-     - +188.87 ps
-     - +6.20 ps (top)
-     - +453.20, +40.52 ps
-     - +530.70, +42.39 ps
+     - +200.72 ps
+     - +5.66 ps (top)
+     - +447.64, +36.91 ps
+     - +531.69, +44.66 ps
    * - SS, shift
-     - +4166.25 ps
-     - +28.45 ps
-     - +4166.25, +124.68 ps
-     - +6161.91, +114.83 ps
+     - +4016.73 ps
+     - +28.24 ps
+     - +4016.73, +110.63 ps
+     - +6202.79, +119.34 ps
    * - FF, shift
-     - +5566.69 ps
-     - +6.20 ps
-     - +5566.69, +40.52 ps
-     - +6559.12, +42.39 ps
+     - +5501.20 ps
+     - +5.66 ps
+     - +5501.20, +36.91 ps
+     - +6587.33, +44.66 ps
 
 These parts are estimates or were not checked:
 

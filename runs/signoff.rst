@@ -612,6 +612,108 @@ Release 1.2 stays buildable from fdb6afa. The lead proof is not part of the
 release command and was not run again, since formal/ and the RTL did not
 change.
 
+REL14: release 1.4
+------------------
+
+Release 1.4 halves the engine's hold buffers (runs/layout.rst, R10). The
+engine's hold repair may use the kit's delay cells and keeps the port
+buffers at their size, its input capture registers take the clock one level
+higher in the tree, its scan chains are stitched again by clock leaf after
+the tree, and its ECO gives SLVT cells with setup slack to spare their LVT
+twins. Every top stage now stamps the engine's views (a918974). The top's
+sign-off configuration has ``patience = 3``. The RTL, the constraints, the
+testbench and the locked limits are those of release 1.3. ``make record``
+ran on R10's build (01:14 to 02:27) and rewrote both levels' lines of
+runs/signoff.csv (fe727bd)::
+
+    RECORD PASS: psel_engine SIGNOFF PASS, whole run, 74.073 mW
+    RECORD PASS: psel_top 468.881 mW over 6 x 74.073 mW, both as recorded in runs/signoff.csv
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran once, without a stop, from
+a clean checkout of commit fe727bd with ``build/`` empty, in 105 minutes
+(02:42 to 04:27). Both levels came out with the same DEF as R10's build::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_engine_latency_cycles=11 synth_cells=43656 ... cell_area_um2=7479 ... power_mw=74.073 period_ns=0.8 setup_slack_ns=0.016483 hold_slack_ns=0.01014 ...
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=7.5 bench_latency_cycles=15 synth_cells=35189 ... cell_area_um2=10025 ... power_mw=468.88 period_ns=0.8 setup_slack_ns=0.034172 hold_slack_ns=0.005141 ...
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    SCAN PASS psel_engine: 8 chains traced as stitched and shifted at their length
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 31 s, 66173 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 16 s, 142343 physical cells deleted
+    worst          13.49          28.24         4016.73         28.24          200.72         5.66          5501.20         5.66
+    PORT BUDGETS PASS
+    pass subsystem (6 engines) SLVT share        10.6%  at most 32%
+    HOLD BUFFERS PASS: the engine holds 1559 hold buffers of 117.0 um2, within 1636 and 143.4 um2
+    HOLD BUFFERS PASS: the top holds 2281 hold buffers of 170.9 um2, within 2555 and 186.9 um2
+    POWER PASS: idle standard-cell power is 6.63% of full load, within 15%
+    pass VDD: 0.383% (psel_engine) + 1.752% (psel_top) = 2.135% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.122% (psel_top) = 1.503% (at most 3.0%)
+    HANDOFF PASS: 30 views of 2 levels at fe727bd (clean), manifest build/handoff/manifest.json
+    COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
+
+Flat ``clk`` arrives at 379 to 493 ps at SS, skew 114.2 ps (100.8 ps with
+pessimism removal), and ``aclk`` at 414 to 474 ps, skew 59.7 ps. From the
+same workload run, the six engines' standard-cell power is 156.4 mW at full
+load and 1.50 mW idle (REL13: 159.2 and 1.72 mW), and the top's own 33.7
+and 11.1 mW (REL13: 33.9 and 11.1 mW). The budget table is
+runs/budget_use.rst, with the worst setup use 84.7% (``scan_en``, u_eng5)
+and the least minimum-delay margin 5.4 ps (``cout_cmd``, u_eng2, SS). The
+engine's port registers lie within 22.1 ps of its mean arrival at SS, 18.4
+at TT and 18.7 at FF. Coverage and mutants are those of release 1.3. Release
+1.3 stays buildable from c889672, and its engine with it. The lead proof is
+not part of the release command and was not run again, since formal/ and the
+RTL did not change.
+
+The top's constraint audit (the ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` checks) runs single-threaded, one session a mode at SS,
+beside the DRC deck. Its times, from the audit sessions' own files in
+``build/signoff/psel_top/timing/MODE/SS`` (command file written at the
+start, result table at the end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - func
+     - shift
+     - audit checks done, into the top's run
+     - DRC deck
+     - time-out
+   * - REL13
+     - 2,882 s
+     - 2,946 s
+     - 3,184 s
+     - 1,718 s
+     - 3,600 s
+   * - R10's ``make record``
+     - 2,849 s
+     - 2,980 s
+     -
+     - 1,702 s
+     - 10,800 s
+   * - REL14
+     - 2,629 s
+     - 2,642 s
+     - 3,476 s
+     - 1,837 s
+     - 10,800 s
+
+The audit times the design's items one by one: 78,380 rows at the top
+(31,676 timed endpoints, 27,484 data pins, 6,464 constraint lines, 4,160
+port registers and the ports before and after each), against 37,056 in the
+engine, whose audit took 806 s in REL13 and whose checks ended 1,139 s
+into the engine's run in REL14. Its time grows with that count and with the
+size of the netlist that each query times. A run in which the DRC deck took
+2,934 s, 1.7 times REL13's, passed the old time-out of 3,600 s; at that
+speed the audit would take about 5,000 s, under half of the 10,800 s that
+``patience = 3`` now allows.
+
 Release history and open items in detail
 ----------------------------------------
 
@@ -624,8 +726,8 @@ never by hand. ``make record`` runs the whole sign-off of the engine and
 then of the top with ``--record``. It fails unless the engine's run passed
 whole and the top's recorded power exceeds that of its six engines.
 
-Release 1.0 is recorded in REL, release 1.1 in REL11 and release 1.2 in
-REL12 and REL12R above.
+Release 1.0 is recorded in REL, release 1.1 in REL11, release 1.2 in
+REL12 and REL12R, release 1.3 in REL13 and release 1.4 in REL14 above.
 
 The open and weak points as release 1.2 left them, in detail:
 
