@@ -266,6 +266,17 @@ over the core.
      - 0
      - 1,559 engine and 2,281 top hold buffers
      - layout.rst, R10
+   * - REL14
+     - fe727bd
+     - both, from a clean checkout
+     - GDS, release sign-off, project checks, hand-off views
+     - +16.5 engine, +34.2 top; flat +13.5
+     - 0
+     - +10.1 engine, +5.1 top; flat +5.7
+     - none
+     - 0
+     - 62.6%
+     - signoff.rst (SIGNOFF PASS at both levels with the release bars)
 
 Review of 976421c
 -----------------

@@ -1444,7 +1444,12 @@ Before and after
 
 R10 is E13, built from ae05447. Flat timing, port budgets, layout figures
 and power are from ``make flat-timing budgets layout-figures power`` on its
-build.
+build. ``make layout-figures`` now holds each engine to half of REL13's
+count and area and the top to REL13's (2535b0b). On REL13's netlists it
+fails, as it should::
+
+    HOLD BUFFERS FAIL: the engine holds 3273 hold buffers of 286.9 um2, over 1636 and 143.4 um2
+    HOLD BUFFERS PASS: the top holds 2555 hold buffers of 186.9 um2, within 2555 and 186.9 um2
 
 .. list-table::
    :header-rows: 1
