@@ -66,8 +66,8 @@ State
 
 At the start of every stream the engine sets:
 
-- the last-distance ring to r0 = 16, r1 = 15, r2 = 11, r3 = 4 (r0 is the most
-  recent distance),
+- the last-distance ring to r0 = 4, r1 = 11, r2 = 15, r3 = 16 (r0 is the most
+  recent distance), as RFC 7932, section 4, initializes it,
 - the two previous bytes p1 and p2 to 0,
 - the open insert run to empty (its length n = 0),
 - the covered count to 0,
@@ -370,7 +370,11 @@ stream's MODE, as in RFC 7932, section 7.1:
      - b & 1
      - 0
      - 4
-   * - 0xC0-0xEF
+   * - 0xC0-0xDF
+     - 2 + (b & 1)
+     - 0
+     - 5
+   * - 0xE0-0xEF
      - 2 + (b & 1)
      - 2
      - 5

@@ -123,7 +123,7 @@ def find_matches(data, depth=24, pair_depth=12):
     chain = [-1] * count
     pair_heads = {}
     pair_chain = [-1] * count
-    ring = [16, 15, 11, 4]
+    ring = [4, 11, 15, 16]
     cover = 0
     found_all = []
     for i in range(count):

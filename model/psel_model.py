@@ -8,7 +8,7 @@ ENGINES = 6
 LINKS = 6
 RUN_LIMIT = 2048
 COPY_LIMIT = 1023
-INITIAL_RING = (16, 15, 11, 4)
+INITIAL_RING = (4, 11, 15, 16)
 
 DISTANCE_BITS = 22
 LENGTH_BITS = 10
@@ -171,7 +171,8 @@ def _context_lookups():
             u0[b] = b & 1
         else:
             u0[b] = 2 + (b & 1)
-            u1[b] = 2
+            if b >= 0xE0:
+                u1[b] = 2
     return u0, u1, signed
 
 

@@ -66,7 +66,7 @@ module psel_intake
   logic [DIST_W-1:0] pos;
   logic [7:0] history1;
   logic [7:0] history2;
-  logic [DIST_W-1:0] window_mask;
+  logic [DIST_W:0] window_mask;
 
   assign param_now = in_first ? in_param : param_latched;
   assign pos = in_first ? '0 : pos_count;
@@ -76,7 +76,7 @@ module psel_intake
   always_ff @(posedge clk) begin
     if (in_valid & in_first) begin
       param_latched <= in_param;
-      window_mask <= DIST_W'((25'd1 << in_param.wbits) - 25'd1);
+      window_mask <= (DIST_W+1)'((25'd1 << in_param.wbits) - 25'd1);
     end
   end
 
@@ -102,13 +102,16 @@ module psel_intake
   position_t arrival;
 
   // a distance is in the window when no bit lies above it and the bits above the lowest
-  // four are not all set while one of those four is
+  // four are not all set while one of those four is. the mask has one bit more than a
+  // distance, so windows of 23 and 24 bits take every distance.
   logic [CANDS-1:0] in_window;
+  logic [CANDS-1:0][DIST_W:0] cand_wide;
 
   for (genvar k = 0; k < CANDS; k++) begin : g_cand
     assign cand_dist[k] = in_data[8 + CAND_W * k +: DIST_W];
     assign cand_len[k] = in_data[8 + CAND_W * k + DIST_W +: LEN_W];
-    assign in_window[k] = ((cand_dist[k] & ~window_mask) == '0) & ~((&(cand_dist[k][DIST_W-1:4] | ~window_mask[DIST_W-1:4])) & (|cand_dist[k][3:0]));
+    assign cand_wide[k] = {1'b0, cand_dist[k]};
+    assign in_window[k] = ((cand_wide[k] & ~window_mask) == '0) & ~((&(cand_wide[k][DIST_W:4] | ~window_mask[DIST_W:4])) & (|cand_wide[k][3:0]));
     assign cand_ok[k] = (cand_len[k] >= LEN_W'(2)) & (cand_dist[k] != '0) & (cand_dist[k] <= pos_count) & in_window[k] & ~in_first & ~in_last;
   end
 

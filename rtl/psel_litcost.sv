@@ -54,7 +54,7 @@ module psel_litcost
     if (value >= 8'h30 && value <= 8'h39) result = 2'd2;
     if (value >= 8'h41 && value <= 8'h5A) result = 2'd2;
     if (value >= 8'h61 && value <= 8'h7A) result = 2'd3;
-    if (value >= 8'hC0) result = 2'd2;
+    if (value >= 8'hE0) result = 2'd2;
     return result;
   endfunction
 

@@ -53,10 +53,10 @@ package psel_pkg;
   localparam int INDEX_W = 3;
 
   // ring at the start of a stream
-  localparam logic [DIST_W-1:0] RING_INIT0 = 22'd16;
-  localparam logic [DIST_W-1:0] RING_INIT1 = 22'd15;
-  localparam logic [DIST_W-1:0] RING_INIT2 = 22'd11;
-  localparam logic [DIST_W-1:0] RING_INIT3 = 22'd4;
+  localparam logic [DIST_W-1:0] RING_INIT0 = 22'd4;
+  localparam logic [DIST_W-1:0] RING_INIT1 = 22'd11;
+  localparam logic [DIST_W-1:0] RING_INIT2 = 22'd15;
+  localparam logic [DIST_W-1:0] RING_INIT3 = 22'd16;
 
   typedef struct packed {
     logic [2:0] link;
