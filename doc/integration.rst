@@ -487,9 +487,8 @@ sampled high (*PSEL interface*, Resets). A start-up runs as follows:
 
 A core reset whose pin is first sampled low at the edge that takes a table
 load's last word loses the load's last two words, and one sampled low at the
-next edge loses the last word. The load must then be made again. A core
-reset that starts while an AXI write is in flight to a register that
-the core side reads is not supported.
+next edge loses the last word. The load must then be made again. An AXI
+write in flight when a core reset starts completes normally.
 
 Table loads
 -----------

@@ -31,8 +31,11 @@ empty.
 
 The stream parameters of a link are read from its ``LINK_PARAM`` register
 when the stream's first position is granted to an engine, and hold for the
-whole stream. A later register write, or an AXI reset, changes only streams
-that start after it.
+whole stream. A register write accepted before the edge that takes a
+stream's first position applies to that stream, and one accepted after its
+stream-start record has been sent does not. For a write in between, either
+value may be used. An AXI reset acts the same way from the ``aclk`` edge
+after its pin is first sampled low. The same holds for ``BIND``.
 
 .. list-table:: Stream parameters
    :header-rows: 1
@@ -690,10 +693,12 @@ Each north link carries positions of one stream after another. A position
 is taken at an edge where ``candN_valid`` and ``candN_ready`` are high. The
 link's first position of a stream waits (``candN_ready`` low once its input
 register is full) until the stream is granted an engine, and the other
-positions wait only for the engine's intake credits. ``candN_valid`` need
-not be continuous; a gap stalls only that stream's engine, which cannot
-decide a position before the next one of its stream has arrived (the lazy
-estimate needs it) or the position is the last.
+positions wait only for the engine's intake credits. Once ``candN_valid`` is
+high, it, ``candN_last`` and ``candN_data`` must hold until the position is
+taken or a core reset starts. ``candN_valid`` need not be continuous; a gap
+stalls only that stream's engine, which cannot decide a position before the
+next one of its stream has arrived (the lazy estimate needs it) or the
+position is the last.
 
 Engine binding
 ~~~~~~~~~~~~~~
@@ -727,8 +732,9 @@ Table port
 
 A load is a header word (``tbl_first`` high) followed by table words, and
 ends with the word that has ``tbl_last`` high. The header holds the engine
-mask in bits 5:0 and the first word address in bits 25:16. Table words are
-written to consecutive addresses from there, to every engine in the mask.
+mask in bits 5:0 and the first word address in bits 25:16, and its other
+bits are ignored. Table words are written to consecutive addresses from
+there, to every engine in the mask.
 
 .. list-table:: Load order
    :header-rows: 1
@@ -736,8 +742,10 @@ written to consecutive addresses from there, to every engine in the mask.
    * - step
      - behaviour
    * - header accepted
-     - the mask's engines become load pending and lose their loaded state;
-       new streams are not granted to them
+     - the mask's engines become load pending and lose their loaded state.
+       A stream whose first position is taken at or before the edge that
+       takes the header may still be granted to them ahead of the load, on
+       the old tables, and a later one waits for the load
    * - table words
      - ``tbl_ready`` stays low until every engine in the mask is not busy,
        then one word is taken each cycle that ``tbl_valid`` is high
@@ -754,8 +762,9 @@ the pin is first sampled low at edge *k*, its last word at edge *k* + 1, and
 no word from edge *k* + 2 on. A load that lost words must be made again. A header
 with ``tbl_last`` high is a load with no words, which marks the
 engines as loaded. A word with ``tbl_first`` high always starts a new load,
-even in the middle of another; the engines of the unfinished load stay not
-loaded. After a core reset the port accepts and discards words until the
+even in the middle of another. The engines of the unfinished load that the
+new header does not name stay not loaded and are no longer load pending.
+After a core reset the port accepts and discards words until the
 first with ``tbl_first`` high, which is taken as a header, so a load cut by
 the reset is never written into other engines. Every engine is not loaded
 after a core reset and must be loaded before it takes a stream.
@@ -974,15 +983,17 @@ Register file
 -------------
 
 The register file is an AXI4-Lite slave on ``aclk`` with 12-bit byte
-addresses of 32-bit registers. It accepts a write when both the address and
-the data are valid, in one cycle with ``awready`` and ``wready`` high
-together, and answers in the next cycle on B; it takes no new write until B
-is accepted. It accepts a read when no read answer is waiting, and answers
-in the next cycle. Reads and writes are independent, so a read and a write
+addresses of 32-bit registers. It accepts a write one cycle after the
+address and the data are both valid and no B answer waits, with ``awready``
+and ``wready`` high together in that cycle, and answers in the next cycle on
+B. It accepts a read when no read answer is waiting, and answers in the
+next cycle. Reads and writes are independent, so a read and a write
 to one register accepted in the same cycle return the value from before the
 write. ``wstrb`` selects bytes. Writes to read-only registers and to
-unlisted addresses are ignored. A read or write of an unlisted address
-answers SLVERR (2) with data 0; other accesses answer OKAY (0).
+unlisted addresses are ignored. A read or write of an unlisted address, or
+of one that is not a multiple of 4, answers SLVERR (2) with data 0, and
+other accesses answer OKAY (0). Bits outside the listed fields read 0, and
+writes to them are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -1011,7 +1022,8 @@ answers SLVERR (2) with data 0; other accesses answer OKAY (0).
      - BIND
      - RW
      - 0x0002_C688
-     - 3i+2:3i engine of link i (values above 5 select engine 5)
+     - 3i+2:3i engine of link i (a value above 5 is kept as written and
+       selects engine 5)
    * - 0x030
      - ENGINE_STATE
      - RO
@@ -1022,7 +1034,8 @@ answers SLVERR (2) with data 0; other accesses answer OKAY (0).
      - RO
      - 0
      - 1:0 table port state: 0 discarding, 1 waiting for a header, 2 load
-       waiting for engines, 3 load in progress; 13:8 current mask
+       waiting for engines, 3 load in progress; 13:8 mask of the current
+       load, or of the last one since the core reset
    * - 0x038
      - SOUTH_STATE
      - RO
@@ -1077,14 +1090,13 @@ at edge k, the ports behind it accept no transfer at edge k + 1 or later
 and ``cmd_valid``, ``bvalid``, ``rvalid`` low). If the pin is then first
 sampled high at edge m, transfers can be accepted again from edge m + 1, and
 the first beat can leave no earlier. For ``aresetn`` the edges are those of
-``aclk``. A core reset shorter than 16 cycles, or one that starts while an
-AXI write is in flight to a register that the core side reads at that
-moment, is not supported.
+``aclk``. A core reset shorter than 16 cycles is not supported.
 
-A core reset alone leaves the register file readable and writable. The
-south credit count restarts from SOUTH_CREDITS. An AXI reset alone returns
-BIND and LINK_PARAM to their reset values; streams in flight continue on
-what they latched, and the next streams use the new values.
+A core reset alone leaves the register file readable and writable. An AXI
+write in flight when a core reset starts completes normally. The south
+credit count restarts from SOUTH_CREDITS. An AXI reset alone returns BIND
+and LINK_PARAM to their reset values, which streams take up as given in
+`Streams and positions`_.
 
 Ports of the engine
 -------------------
@@ -1173,9 +1185,10 @@ transfers from the second edge after that. ``stat_idle`` is registered and
 reads 1 after reset.
 
 The engine takes one position every cycle while its output lanes have
-credit. The command of a position leaves on ``cout_cmd_*`` at most 12 cycles
-after the edge at which the position was taken on ``cin_*``, when positions
-arrive every cycle and credits return at once.
+credit, except for back-to-back streams of one position (see `Latency and
+throughput`_). The command of a position leaves on ``cout_cmd_*`` at most
+12 cycles after the edge at which the position was taken on ``cin_*``, when
+positions arrive every cycle and credits return at once.
 
 Latency and throughput
 ----------------------
@@ -1193,9 +1206,12 @@ and the south link otherwise idle.
 
 Throughput is bytes taken at the north ports per nanosecond. With tables
 resident and south credits returned at once, each link takes one position
-per cycle, 7.5 GB/s in all at 1.25 GHz, for any stream lengths, including
-back-to-back streams on one link. A table load stops the loaded engines for
-its words plus the drain of their streams. The south link carries four
-records per cycle; a stream that alternates one literal with a copy of
-length 2 needs two records per three positions, 4.0 records per cycle over
-six engines, and the link's credits then set the rate.
+per cycle, 7.5 GB/s in all at 1.25 GHz, for streams of two or more
+positions, including back-to-back streams on one link. Back-to-back streams
+of one position take one position every two cycles, because each sends two
+command records and the engine's command lane carries one a cycle. A table
+load stops the loaded engines for its words plus the drain of their
+streams. The south link carries four records per cycle; a stream that
+alternates one literal with a copy of length 2 needs two records per three
+positions, 4.0 records per cycle over six engines, and the link's credits
+then set the rate.
