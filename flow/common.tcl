@@ -23,11 +23,12 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # the kit's congestion bars, flops without a scan twin, latches and unswapped scan flops stay out of every step
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
-# Hold repair may also take the kit's delay cells HB1xp67 to HB4xp67 in RVT, which the kit's list of fractional-drive
+# Hold repair may also take the kit's delay cells HB2xp67 to HB4xp67 in RVT, which the kit's list of fractional-drive
 # cells bars from every other step. One of them gives the delay of a chain of two or three buffers in the area of one.
+# HB1xp67 is left out because the count of hold cells binds and their area does not (runs/layout.rst, R11).
 # The margin of 10 ps is left in hand at every stage, since hold reads a few ps worse in the flat timing of the top.
 # Cells named in keep are not resized by the repair.
-set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 proc repair_hold {{keep {}}} {
     set cells [lmap name $keep { sta::find_instance $name }]
     if {[llength $cells]} { set_dont_touch $cells }

@@ -76,16 +76,31 @@ proc input_capture_registers {} {
     return [lsort -unique $registers]
 }
 
-# Input capture registers hang on leaf buffers that the tree builder put behind a buffer of fanout one, to balance
-# them with the registers behind clock gates. They move onto that buffer's net, one level up, and stay there where
-# none of them then leads the tree's mean arrival by more than the given lead. Returns the number moved.
+# a parent net whose loads are all leaf buffers of input capture registers, or registers already moved onto it
+proc capture_parent {parent leaves registers} {
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $registers [$inst getName]]} continue
+        set out [output_iterm $inst]
+        if {$out eq "NULL" || ![dict exists $leaves [[$out getNet] getName]]} { return 0 }
+    }
+    return [expr {[llength [$parent getBTerms]] == 0}]
+}
+
+# Input capture registers hang on leaf buffers that the tree builder put behind a buffer of fanout one, or behind
+# one that drives only such leaves, to balance them with the registers behind clock gates. They move onto that
+# buffer's net, one level up, and stay there where none of them then leads the tree's mean arrival by more than the
+# given lead. Returns the number moved.
 proc advance_capture_registers {mean lead} {
     set moved 0
     set removed 0
     set leaves [dict create]
+    set registers [dict create]
     foreach inst [input_capture_registers] {
         set iterm [$inst findITerm CLK]
         dict lappend leaves [[$iterm getNet] getName] $iterm
+        dict set registers [$inst getName] 1
     }
     set block [ord::get_db_block]
     set skipped [dict create]
@@ -98,8 +113,8 @@ proc advance_capture_registers {mean lead} {
             continue
         }
         set parent [[$buffer findITerm A] getNet]
-        if {[clock_buffer_of $parent] eq "NULL" || [load_count $parent] != 1} {
-            dict incr skipped "parent of fanout over one"
+        if {[clock_buffer_of $parent] eq "NULL" || ![capture_parent $parent $leaves $registers]} {
+            dict incr skipped "parent with other loads"
             continue
         }
         foreach iterm $iterms { move_clock_pin $iterm $parent }

@@ -43,8 +43,8 @@ report_clock_latency
 
 # repair with the tree
 repair_timing -setup
-# the port buffers keep their drive (common.tcl, port_buffers)
-repair_hold [port_buffers]
+# Hold is repaired once, on the global routes (route stage): cells added here on the placement estimate were followed
+# there by a second cell on about half of their endpoints.
 detailed_placement
 check_placement -verbose
 

@@ -95,11 +95,14 @@ proc recover_leakage {} {
         if {$slack eq "" || $slack eq "INF" || $slack < 60} continue
         lappend swaps [list $inst $pin $twin [$inst getMaster] $slack]
     }
+    # a twin also loads the cell's drivers differently, so a swap is taken back as well where the design's worst
+    # setup slack falls below what it was before the recovery
+    set floor [worst_slack -max]
     set kept 0
     foreach swap [lsort -real -decreasing -index 4 $swaps] {
         lassign $swap inst pin twin master
         $inst swapMaster $twin
-        if {[get_property $pin slack_max] < 40} {
+        if {[get_property $pin slack_max] < 40 || [worst_slack -max] < $floor} {
             $inst swapMaster $master
         } else {
             incr kept
