@@ -193,7 +193,7 @@ ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top --selftest $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/final.def
-	$(MAKE) layout-figures equiv flat-timing budgets
+	$(MAKE) layout-figures equiv flat-timing budgets ir-sources
 	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
 	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/psel_engine_early
 	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/psel_top_early
@@ -252,6 +252,19 @@ signoff: final-engine final-top
 	$(PYTHON) flow/scripts/ir_total.py --engine $(BUILD)/signoff/psel_engine/report.json \
 		--top $(BUILD)/signoff/psel_top/report.json
 	$(MAKE) handoff placement-pictures
+
+# feed points of the top's IR sign-off at the bumps, from the power grid
+# The committed list must be the grid's: IR_SOURCES_UPDATE=1 writes it, otherwise a difference fails.
+IR_SOURCES := signoff/psel_top.sources.toml
+IR_SOURCES_UPDATE ?=
+.PHONY: ir-sources
+ir-sources: $(TOP)/pdn.odb $(ENGINE)/synth.v
+	$(foreach THREADS,$(TOP_THREADS),$(call pnr_run,$(TOP),flow/scripts/top_ir.tcl,IR_STAGE=pdn)) > $(TOP)/ir_sources.log 2>&1 \
+		|| { tail -20 $(TOP)/ir_sources.log; exit 1; }
+	@grep -h "^ir:" $(TOP)/ir_sources.log
+	@if [ -n "$(IR_SOURCES_UPDATE)" ]; then cp $(TOP)/ir/power_sources.toml $(IR_SOURCES); fi
+	@cmp -s $(TOP)/ir/power_sources.toml $(IR_SOURCES) \
+		|| { echo "$(IR_SOURCES) differs from the grid's feed points in $(TOP)/ir/power_sources.toml"; exit 1; }
 
 # figures of both levels to runs/signoff.csv from whole runs, engine first
 # The top counts each engine at the power of the engine's report, so that report is checked before the top's run

@@ -1,4 +1,5 @@
-include = "signoff/psel_top.limits.toml"
+# the IR check is fed at the bump lattice's points on the M9 straps (make ir-sources)
+include = ["signoff/psel_top.limits.toml", "signoff/psel_top.sources.toml"]
 design = "design.json"
 
 # Every tool's time-out is multiplied by three. The constraint audit of the top runs single-threaded at SS, one
