@@ -2,7 +2,9 @@
 # engine/workload    text streams of varied lengths and parameters on one table load
 # engine/latency     short back-to-back streams, 40 literals then copies of length 2 at p and p + 2
 # engine/boundaries  streams of 1, 2, 3 and more positions, ring and pos reset at each stream start
-# engine/review      ring 10, 20, 30, 40 sequence, back-to-back copies, window and pos edges, ties
+# engine/review      ring 10, 20, 30, 40 sequence, back-to-back copies, window and pos edges, ties,
+#                    each distance 1 to 19 as the first copy of its own stream (the initial ring and its
+#                    neighbours), a UTF8 lead byte 0xC0-0xDF two back deciding between contexts 56 and 58
 # engine/fullrun     2,048-literal runs with a meta-block end, then copies on the kept ring
 # engine/meta_blocks three meta-blocks in a row, a stream of one position, then a meta-block
 #                    end right before its stream's last literal
@@ -14,7 +16,8 @@
 # top/latency        six short links with the latency sequence
 # top/shared         links 0 and 1 on engine 0, links 4 and 5 on engine 5, masked loads, then on
 #                    every link a stream with a long literal tail and one that moves engine
-# top/review         the engine review sequences spread over the six links
+# top/review         the engine review sequences spread over the six links, the first copies three or
+#                    four to a link, the UTF8 lead bytes on links 0 and 5
 # top/lit2copy       a literal and a copy of length 2, repeated on every link
 # top/dense          decisions on the edge of every comparison on all six links, then every
 #                    outcome of the decision loop probed on every link, long runs among them
@@ -382,8 +385,8 @@ class Builder:
                      range(m.CANDIDATES))
 
     def copy(self, distances, lengths=range(2, 33), code=None, free_byte=False, text="copy",
-             decoys=0, check=None):
-        choice = self.choose(distances, lengths, code, free_byte)
+             decoys=0, check=None, minimum=1):
+        choice = self.choose(distances, lengths, code, free_byte, minimum)
         if choice is None:
             raise CaseError(f"no winning copy for {text} at pos {self.pos}")
         distance, length, byte, gain = choice
@@ -447,6 +450,76 @@ def seq_ring_review(b):
     b.copy([ring[1], ring[2], ring[3]], lengths=range(2, 12), code=lambda c: c in (1, 2, 3),
            free_byte=True, text="unchanged ring with insert 1",
            check=lambda step, r=ring: step.ring == r and step.run == 1)
+
+
+# the least gain of a first copy, in quarter bits, with its distance at its dearest code
+FIRST_COPY_MARGIN = 16
+
+
+def seq_first_copy(b, distance):
+    """The stream's first copy, at a distance that the initial ring names or nearly names.
+
+    The copy is long enough to win at any short code or at its long code, so a wrong
+    ring shows as another distance code in the copy's record.
+    """
+    pad_to(b, distance + b.rng.randint(0, 3))
+    ring = b.context()[0]
+    params, dist = b.params, b.tables.dist
+    code, bits, _ = m.long_code(distance, params.npostfix, params.ndirect)
+    short = m.short_code(distance, ring)
+    own = dist[short] if short is not None else dist[code] + 4 * bits
+    dearest = max(dist[:16] + [dist[code] + 4 * bits])
+    b.copy([distance], minimum=FIRST_COPY_MARGIN + dearest - own,
+           text=f"first copy of the stream at distance {distance}",
+           check=lambda step: step.ring == m.INITIAL_RING and step.run == step.index)
+    b.literal()
+
+
+def seq_utf8_lead(b, copies):
+    """A two-byte lead (0xC0-0xDF) two back and a vowel before, so context 56 and not 58.
+
+    The candidate wins on the literal cost of the cluster of context 56 and loses on that of
+    context 58, or the other way round when copies is false, by as much as the two costs allow.
+    The decision is the stream's first, so no earlier outcome of another context can move it.
+    """
+    if b.params.mode != 2:
+        raise CaseError("the UTF8 lead sequence needs MODE 2")
+    tables = b.tables
+    cluster, other_cluster = tables.cmap[56], tables.cmap[58]
+    pad_to(b, b.pos + 40)
+    b.literal(byte=b.rng.randrange(0xC0, 0xE0))
+    b.literal(byte=b.rng.choice(b"aeiou"))
+    ring, run, p1, p2, pos = b.context()
+    if m.literal_context(2, p1, p2) != 56:
+        raise CaseError("the UTF8 lead sequence is not in context 56")
+
+    # the best split of the two literal costs by the rest of the gain. the distances lie beyond
+    # every short code of the ring, so that only the literal cost can move the decision
+    beyond = max(ring) + 4
+    rests = {(d, n): b.gain(ring, run, 0, d, n)
+             for d in range(beyond, pos + 1) for n in range(2, 17)}
+    found = None
+    for byte in range(256):
+        lit, other = tables.litcost[byte][cluster], tables.litcost[byte][other_cluster]
+        for (distance, length), rest in rests.items():
+            winning, losing = (lit + rest, other + rest) if copies else (other + rest, lit + rest)
+            if winning < 1 or losing > 0:
+                continue
+            margin = min(winning - 1, -losing)
+            if found is None or margin > found[0]:
+                found = margin, byte, distance, length
+    if found is None or found[0] < 1:
+        raise CaseError("the image does not tell contexts 56 and 58 apart")
+    _, byte, distance, length = found
+    row, junk = b.place(pos, [(distance, length)])
+    index = b.add(byte, row, junk)
+    if copies:
+        b.covered_tail(index, distance, length)
+    b.expect(index, f"UTF8 lead two back gives context 56 and a {'copy' if copies else 'literal'}",
+             lambda step, lit=tables.litcost[byte][cluster]: step.lit == lit and step.decision
+             == ("copy" if copies else "literal") and step.estimate is None)
+    b.literal()
+    b.literal()
 
 
 def seq_back_to_back(b, count=14):
@@ -1697,7 +1770,7 @@ def engine_cases():
     writes = full_writes(workload_tables)
 
     # workload
-    rng = random.Random(101)
+    rng = random.Random(121)
     c = Collector()
     plan = [(430, "html", m.StreamParams(0, 0, 0, 2, 22)), (2, "prose", None),
             (260, "prose", m.StreamParams(1, 1, 2, 0, 10)), (1, "prose", None),
@@ -1734,7 +1807,7 @@ def engine_cases():
         params_a = stream_params(rng)
         params_b = m.StreamParams(rng.randrange(6), rng.randrange(4), rng.randrange(16),
                                   rng.randrange(4), rng.randint(10, 24))
-        distance = [7, 9, 5][pair]
+        distance = [17, 19, 18][pair]
 
         def first(b, d=distance):
             b.text(18, "prose")
@@ -1792,18 +1865,24 @@ def engine_cases():
                            seq_estimate_next_pos(b))))
     c.add(build(review_tables, m.StreamParams(3, 2, 5, 3, 12), rng,
                 lambda b: dense_stream(b, 220)))
+    for distance in range(1, 20):
+        c.add(build(review_tables, stream_params(rng), rng, lambda b, d=distance: seq_first_copy(b, d)))
+    for copies in (False, True):
+        c.add(build(review_tables, m.StreamParams(4, 1, 2, 2, 14), rng,
+                    lambda b, wins=copies: seq_utf8_lead(b, wins)))
     run_engine_case("review", full_writes(review_tables), c, {
         "back_to_back": 12, "len2": 6, "len3": 4, "ties": 2, "estimate_equal": 1,
         "window_only": 2, "pos_plus_one": 2, "edge_pos": 1, "edge_window": 2, "dropped": 2,
         "lazy": 10, "short0": 4, "gain_zero": 1},
-        "decision loop outcomes, window and pos edges (R1, R3, R17)")
+        "decision loop outcomes, window and pos edges, first copies on the initial ring, "
+        "UTF8 lead bytes (R1, R3, R17)")
 
     # dense and dense_b: the same plan on two seeds and two images
     for name, seed, image_seed in (("dense", 107, 61), ("dense_b", 109, 71)):
         dense_case(name, random.Random(seed), costly_tables(random.Random(image_seed)))
 
     # dense_long: copies of every length code, on a literal estimate of a few quarter bits
-    rng = random.Random(108)
+    rng = random.Random(148)
     long_tables = costly_tables(random.Random(67))
     long_tables.litest = 2
     c = Collector()
@@ -2086,10 +2165,18 @@ def top_cases():
         for make in makers[link]:
             c.add(build(review_tables, params[link], rng, make))
         links.append(c)
+    for distance in range(1, 20):
+        link = (distance - 1) % m.LINKS
+        links[link].add(build(review_tables, params[link], rng, lambda b, d=distance: seq_first_copy(b, d)))
+    for link in (0, 5):
+        for copies in (False, True):
+            links[link].add(build(review_tables, params[link], rng,
+                                  lambda b, wins=copies: seq_utf8_lead(b, wins)))
     run_top_case("review", registers_for(params), load_review, links, {
         "back_to_back": 12, "ties": 2, "estimate_equal": 1, "window_only": 2,
         "pos_plus_one": 2, "edge_window": 2, "dropped": 2, "gain_zero": 1},
-        "engine review sequences on the top's links (R1, R3, R17)")
+        "engine review sequences on the top's links, first copies on the initial ring, "
+        "UTF8 lead bytes (R1, R3, R17)")
 
     # dense: decisions on the edge of their comparisons on every link, one image in every engine
     rng = random.Random(207)
@@ -2129,7 +2216,7 @@ def top_cases():
             raise CaseError(f"top/lit2copy: link {link} gives only {records} records")
 
     # tables
-    rng = random.Random(206)
+    rng = random.Random(216)
     images = [plausible_tables(random.Random(100 + engine), wide=engine % 2 == 1)
               for engine in range(m.ENGINES)]
     table_words = []

@@ -68,9 +68,9 @@ def test_short_code_takes_lowest():
     assert m.short_code(41, ring) is None
     assert m.short_code(12, (10, 11, 30, 40)) == 7
     assert m.short_code(11, (10, 11, 30, 40)) == 1
-    assert m.short_code(16, m.INITIAL_RING) == 0
-    assert m.short_code(14, m.INITIAL_RING) == 6
-    assert m.short_code(12, m.INITIAL_RING) == 14
+    # the initial ring 4, 11, 15, 16 names 1 to 16 once each and 17 to 19 not at all
+    assert [m.short_code(d, m.INITIAL_RING) for d in range(1, 20)] == [
+        8, 6, 4, 0, 5, 7, 9, 14, 12, 10, 1, 11, 13, 15, 2, 3, None, None, None]
     for code in range(16):
         distance = m.decode_distance(code, 0, (100, 200, 300, 400), 0, 0)
         assert m.distance_code(distance, (100, 200, 300, 400), 2, 8)[0] == code
@@ -124,7 +124,8 @@ def test_context_lookups():
     assert m.UTF8_LOW[0x20:0x80] == RFC_UTF8_LOW_ASCII
     assert m.UTF8_LOW[:0x20] == [0] * 9 + [4, 4, 0, 0, 4] + [0] * 18
     assert m.UTF8_HIGH[0x20] == 0 and m.UTF8_HIGH[ord("x")] == 3 and m.UTF8_HIGH[ord("7")] == 2
-    assert m.UTF8_HIGH[0x7F] == 0 and m.UTF8_HIGH[0xBF] == 0 and m.UTF8_HIGH[0xC0] == 2
+    assert m.UTF8_HIGH[0x7F] == 0 and m.UTF8_HIGH[0xBF] == 0 and m.UTF8_HIGH[0xC0] == 0
+    assert m.UTF8_HIGH[0xDF] == 0 and m.UTF8_HIGH[0xE0] == 2 and m.UTF8_HIGH[0xFF] == 2
     assert m.UTF8_LOW[0x81] == 1 and m.UTF8_LOW[0xC2] == 2 and m.UTF8_LOW[0xFF] == 3
     assert m.SIGNED[0] == 0 and m.SIGNED[0x0F] == 1 and m.SIGNED[0x3F] == 2
     assert m.SIGNED[0x40] == 3 and m.SIGNED[0xBF] == 4 and m.SIGNED[0xEF] == 5
@@ -133,6 +134,8 @@ def test_context_lookups():
     assert m.literal_context(1, 0xC5, 0) == 0x31
     assert m.literal_context(2, ord("e"), ord(" ")) == 56
     assert m.literal_context(2, ord("t"), ord("a")) == 63
+    assert m.literal_context(2, ord("a"), 0xC3) == 56
+    assert m.literal_context(2, ord("a"), 0xE3) == 58
     assert m.literal_context(3, 0xFF, 0x41) == 0x3B
 
 
@@ -236,19 +239,18 @@ def test_link_param_register():
 # a parse worked by hand
 
 def test_hand_worked_parse():
-    # every literal costs 30 and LITEST is 30; every command and long code costs
-    # 40, short code 0 costs 2 and short code 4 costs 6
+    # literals and LITEST cost 30, commands and distance codes 40, but short codes 0 and 4 cost 2 and 6
     tables = flat_tables(short={0: 2, 4: 6})
     params = m.StreamParams(link=2, npostfix=0, ndirect_field=0, mode=0, wbits=10)
     stream = [
         position(ord("a"), (1, 2)),            # pos 0, so nothing is valid
         position(ord("b")),
-        position(ord("a"), (2, 3)),            # long code 16 extra 1
+        position(ord("a"), (2, 3)),            # r0 - 2 of the initial ring, code 6
         position(ord("b"), (1, 2)),            # covered, estimate -24 for position 2
         position(ord("a"), (9, 1)),
-        position(ord("c"), (3, 2), (2, 2)),    # ring 2, 16, 15, 11: codes 5 and 0
+        position(ord("c"), (3, 2), (2, 2)),    # ring 2, 4, 11, 15: codes 5 and 0
         position(ord("d")),
-        position(ord("c"), (2, 2), (7, 2)),    # code 0 and long code 18
+        position(ord("c"), (2, 2), (7, 2)),    # code 0 and r1 + 3, code 15
         position(ord("c"), (1, 2), (20, 2)),   # d 20 is beyond pos 8
         position(ord("x")),
     ]
@@ -259,14 +261,15 @@ def test_hand_worked_parse():
     assert m.long_code(1, 0, 0) == (16, 1, 0)
     assert m.long_code(2, 0, 0) == (16, 1, 1)
     assert m.long_code(3, 0, 0) == (17, 1, 0)
-    assert result.steps[2].gains == [30 + 60 - (40 + 40 + 4)]
+    assert result.steps[2].gains == [30 + 60 - (40 + 40)]
+    assert result.steps[2].dcode == 6 and result.steps[2].short
     assert result.steps[2].estimate == 30 + 30 - 40 - 40 - 4
     assert result.steps[5].gains == [30 + 30 - 80, 30 + 30 - 42] and result.steps[5].best == 1
     assert result.steps[5].estimate is None
-    assert result.steps[7].gains == [18, -28] and result.steps[7].ring == (2, 16, 15, 11)
+    assert result.steps[7].gains == [18, -20] and result.steps[7].ring == (2, 4, 11, 15)
     assert result.commands == [
         m.pack_start(2, 0, 0, 0, 10),
-        m.pack_copy(2, 0, 1, 0, 16, 1),
+        m.pack_copy(2, 0, 1, 0, 6, 0),
         m.pack_copy(0, 0, 0, 0, 0, 0),
         m.pack_copy(0, 0, 0, 0, 0, 0),
         m.pack_end(1, 0, True),
@@ -279,16 +282,16 @@ def test_lazy_deferral_and_ties():
     tables = flat_tables(short={0: 2})
     params = m.StreamParams()
     stream = [position(ord("q"))] * 4 + [
-        position(ord("a"), (3, 3), (2, 3)),    # codes 17 and 16, one extra bit each
-        position(ord("a"), (4, 4)),            # r3, code 3
+        position(ord("a"), (3, 3), (2, 3)),    # r0 - 1 and r0 - 2, codes 4 and 6, both 40
+        position(ord("a"), (4, 4)),            # r0, code 0, but long code 17 in the estimate
     ] + [position(ord("z"))] * 4
     result = m.parse_stream(tables, params, stream)
     step = result.steps[4]
-    assert step.gains == [6, 6] and step.best == 0
+    assert step.gains == [10, 10] and step.best == 0
     assert step.estimate == 30 + 90 - 40 - 40 - 4
     assert step.decision == "literal" and step.reason == "lazy"
-    assert result.steps[5].decision == "copy" and result.steps[5].gains == [40]
-    assert result.commands[1] == m.pack_copy(5, 0, 2, 0, 3, 0)
+    assert result.steps[5].decision == "copy" and result.steps[5].gains == [30 + 90 - (40 + 2)]
+    assert result.commands[1] == m.pack_copy(5, 0, 2, 0, 0, 0)
     assert result.literals[0] == m.pack_literal(b"qqqqa")
 
 
