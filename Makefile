@@ -185,6 +185,7 @@ ci-checks:
 	$(MAKE) coder-bound
 	$(MAKE) lead-replay
 	$(MAKE) storage-model
+	$(MAKE) window
 
 ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --selftest $(ENGINE)/place.def
@@ -252,6 +253,12 @@ signoff: final-engine final-top
 	$(PYTHON) flow/scripts/ir_total.py --engine $(BUILD)/signoff/psel_engine/report.json \
 		--top $(BUILD)/signoff/psel_top/report.json
 	$(MAKE) handoff placement-pictures
+
+# the engine on a stream of 2^22 + 4 positions with one candidate beyond the 22-bit window, at WBITS 22, 23 and 24
+WINDOW_DIR := $(BUILD)/window
+.PHONY: window
+window:
+	$(PYTHON) tests/window/window_sim.py --design $(ENGINE_DESIGN) --out $(WINDOW_DIR)
 
 # feed points of the top's IR sign-off at the bumps, from the power grid
 # The committed list must be the grid's: IR_SOURCES_UPDATE=1 writes it, otherwise a difference fails.

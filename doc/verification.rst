@@ -2,14 +2,17 @@ PSEL verification
 =================
 
 The sign-off run covers the testbenches, gate simulation, equivalence,
-timing and layout of each level. Two further checks are kept in the
-project: a shift through every scan chain of the placed netlists, and a
-check that no control output is unknown after the minimum reset. Both use
-the simulator named in the tools' make include, with the kit's cell models
-and the same SRAM models as gate simulation (the project's own model of
-each SRAM under ``rtl/models/`` where there is one, the kit's otherwise).
-The kit models RVT cells only, so its models are copied under the LVT and
-SLVT names into the build folder.
+timing and layout of each level. Three further checks are kept in the
+project: a shift through every scan chain of the placed netlists, a check
+that no control output is unknown after the minimum reset, and a run of the
+engine on a stream longer than the stored cases can hold. They use the
+simulator named in the tools' make include, with the kit's cell models and
+the project's own model of each SRAM under ``rtl/models/`` (the kit's
+where there is none). The kit's models of ``fakeram_256x128`` and
+``fakeram_256x64`` OR each write into the old word, so the project models
+those two as well, as gate simulation corrects them. The kit models RVT
+cells only, so its models are copied under the LVT and SLVT names into the
+build folder.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +29,15 @@ SLVT names into the build folder.
      - ``tests/xprop/xprop_sim.py``
      - RTL and ``synth.v`` of both levels
      - 2 s each
+   * - ``make window``
+     - ``tests/window/window_sim.py``
+     - engine RTL, WBITS 22, 23 and 24
+     - 11 s each
 
 Run times leave out the flow stages that make may run first. Each script
 ends with a ``SCAN PASS``, ``SCAN FAIL``, ``XPROP PASS`` or ``XPROP FAIL``
-line and exits non-zero on failure. A netlist that cannot be read, a chain
+line, or one ``WINDOW PASS`` or ``WINDOW FAIL`` line for each WBITS, and
+exits non-zero on failure. A netlist that cannot be read, a chain
 that cannot be traced or a simulation that does not reach its verdict
 fails.
 
@@ -120,6 +128,57 @@ unknown:
 Data outputs are not checked, since they may be unknown while their valid is
 low. With the core reset never asserted, the check fails on all five engine
 outputs and on the eight core outputs of the top, in RTL and netlist alike.
+
+Windows of 23 and 24 bits
+-------------------------
+
+With WBITS of 23 or 24 the window is larger than any distance of the link,
+so every 22-bit distance up to *pos* is valid (*PSEL interface*,
+Candidates and slots). A stored engine case cannot reach such a distance,
+because it would need a stream of more than 2^22 positions. The window run
+therefore makes its own stream and runs the engine RTL in the two-state
+simulator, once for each WBITS of 22, 23 and 24.
+
+After reset the testbench loads every LITCOST entry as 200, every CMD and
+DIST entry as 20, the context map as 0 and LITEST as 80. It then offers one
+stream of 2^22 + 4 positions on link 0 with MODE, NPOSTFIX and NDIRECT at
+0. The byte of position i is the low byte of i ^ (i >> 8) ^ (i >> 16), and
+only position 4,194,302 (2^22 - 2) has a candidate, at distance 4,194,302
+with length 2. Both lanes get their credit back one edge after each
+record, so the engine takes a position in every cycle.
+
+The driver derives the expected command records from the parse rules,
+independently of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - WBITS
+     - position 4,194,302
+     - command records
+   * - 22
+     - literal, since the distance is above 2^22 - 16
+     - stream start, 2,048 meta-block ends of 2,048 literals, stream end
+       with 4
+   * - 23, 24
+     - copy with insert code 20 (extra 956), copy code 0 and distance code
+       56 (extra 1)
+     - stream start, 2,047 meta-block ends, the copy, stream end with 4
+
+Each value makes 2,050 command and 600,065 literal records. The testbench
+compares every command record with the list and every literal record with
+the bytes of its run, which it follows through the listed commands. A run
+fails on any difference, on a missing or extra record, on a record sent
+without a lane credit, and on a time-out: the engine must be idle 20,000
+cycles after the last position, the run must end within 9/8 of the
+positions plus 20,905 cycles, and the simulation within 1,200 s of wall
+time, build included. A separate comparison with the reference model gave
+the same command and literal records for all three values.
+
+On the RTL of REL14, whose window mask has 22 bits, WBITS 23 and 24 fail
+at command record 2,048, a meta-block end where the copy is expected, and
+at literal record 600,063, the last of the run before the copy, which holds
+four bytes instead of two. WBITS 22 passes there and on the current RTL.
 
 South link lead
 ---------------

@@ -8,6 +8,7 @@ SIM_FILES, SIM_TOP, SIM_DIR and SIM_ARGS.
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 
@@ -99,8 +100,11 @@ def own_line(line):
     return bool(log_pattern("SIM_OWN_LINE").search(line))
 
 
-def run(command, files, top, folder, plusargs=()):
-    """Run the simulator on a file list; returns the exit code and the lines of its log."""
+def run(command, files, top, folder, plusargs=(), timeout=None):
+    """Run the simulator on a file list; returns the exit code and the lines of its log.
+
+    With a timeout in seconds, a run that has not ended by then is killed and raises SimulationError.
+    """
     template = os.environ.get(command)
     if not template:
         raise SimulationError(f"{command} is not set; the make include of the tools defines it")
@@ -113,8 +117,15 @@ def run(command, files, top, folder, plusargs=()):
     environment = dict(os.environ, SIM_FILES=file_list, SIM_TOP=top, SIM_DIR=os.path.join(folder, "obj"),
                        SIM_ARGS=" ".join(plusargs))
     log = os.path.join(folder, "sim.log")
+    # a run with a timeout gets its own process group, so that the build and the model end with it
     with open(log, "w") as handle:
-        result = subprocess.run(["bash", "-c", template], cwd=folder, env=environment, stdout=handle,
-                                stderr=subprocess.STDOUT)
+        process = subprocess.Popen(["bash", "-c", template], cwd=folder, env=environment, stdout=handle,
+                                   stderr=subprocess.STDOUT, start_new_session=timeout is not None)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise SimulationError(f"no end after {timeout:.0f} s; log in {log}")
     with open(log, errors="replace") as handle:
-        return result.returncode, handle.read().splitlines()
+        return code, handle.read().splitlines()
