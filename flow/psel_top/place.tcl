@@ -194,6 +194,14 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+# Setup repair removes buffers that it does not need, and once took tbl_valid's, which left the port driving logic.
+# From here on the nets between the ports and their buffers are not touched, so the buffers stay and can be sized.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set load [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} { $net setDoNotTouch 1 }
+}
 repair_timing -setup
 detailed_placement
 check_placement
