@@ -126,7 +126,8 @@ recorded in runs/.
      - A distance beyond the window reads as a dictionary reference.
      - minor
      - Window bits per stream; such a candidate is empty.
-     - ``engine:review``, candidates at and beyond the window edge
+     - ``engine:review``, candidates at and beyond the window edge;
+       ``make window``, a distance of 2^22 - 2 at WBITS 22, 23 and 24
    * - R18
      - ``scan_en`` changes were timed in no mode.
      - minor

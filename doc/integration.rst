@@ -259,11 +259,14 @@ straps cross and join by vias.
 
 The top is planned for the chip's bump lattice, ``VDD`` and ``VSS`` each on
 a 50 um square pitch and offset from each other by half a pitch, with each
-bump joined to the M9 straps under its 16 um pad. The static IR drop of
-sign-off feeds every M9 strap of the top along its whole length (and every
-M6 strap of the engine), so it does not model the bumps. The only bump-fed
-analysis was made on the first placed top (table below). A chip with fewer
-bumps over the block must analyse the drop again.
+bump joined to the M9 straps under its 16 um pad. The top's static IR
+sign-off feeds each rail at the points where its M9 straps cross its M8
+straps under its bumps, 651 points a rail (signoff/psel_top.sources.toml,
+written from the grid by ``make ir-sources``). The engine's sign-off feeds
+every M6 supply pin of the engine. The top's ``VDD`` drop is over its
+share, and the sum over both levels over 3% (table below, and
+runs/layout.rst, R11). A chip with fewer bumps over the block must analyse
+the drop again.
 
 .. list-table:: Power and static IR drop
    :header-rows: 1
@@ -275,28 +278,24 @@ bumps over the block must analyse the drop again.
    * - IR drop, engine
      - 0.383% ``VDD``, 0.380% ``VSS``
      - 0.5%
-     - REL14
-   * - IR drop, top
-     - 1.752% ``VDD``, 1.122% ``VSS``
+     - R11
+   * - IR drop, top, fed at the bumps
+     - 2.906% ``VDD`` (over the limit, open), 1.889% ``VSS``
      - 2.5%
-     - REL14
+     - R11
    * - IR drop, both levels added
-     - 2.135% ``VDD``, 1.503% ``VSS``
+     - 3.290% ``VDD`` (over the limit), 2.269% ``VSS``
      - 3%
-     - REL14
-   * - IR drop of the placed top, fed from the bumps
-     - 0.60% ``VDD``, 0.70% ``VSS``
-     - 2.5%
-     - P1 and P2
+     - R11
    * - power of the workload run at TT
-     - 468.9 mW, each engine 74.1 mW, of which 54.0 mW in its SRAMs
+     - 464.3 mW, each engine 73.4 mW, of which 54.1 mW in its SRAMs
      -
-     - REL14
+     - R11
    * - standard-cell power, all engines idle against full load, TT
-     - 12.6 mW against 190.1 mW (6.63%), idle windows of 1,260 and 1,351
+     - 11.9 mW against 187.7 mW (6.33%), idle windows of 1,260 and 1,351
        cycles with AXI and credit traffic
      - 15%
-     - REL14
+     - R11
 
 Clocks
 ------
@@ -316,29 +315,29 @@ balanced against the engines' own trees. The ``aclk`` tree is built to the
 insertion delay of the ``clk`` registers beside the register file. The chip
 sees the insertion delay below as the latency of the block's clock pins.
 
-.. list-table:: Clock latency, R9
+.. list-table:: Clock latency, R11
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``aclk``
    * - insertion delay over both levels, flat at SS
-     - 363 to 463 ps, skew 100 ps (87 ps with pessimism removal)
-     - 386 to 445 ps, skew 59 ps (23 ps)
+     - 367 to 483 ps, skew 117 ps (106 ps with pessimism removal)
+     - 402 to 462 ps, skew 60 ps (21 ps)
    * - insertion delay over both levels, flat at FF
-     - 235 to 305 ps, skew 71 ps (64 ps)
-     - 248 to 288 ps, skew 40 ps (17 ps)
+     - 237 to 313 ps, skew 76 ps (69 ps)
+     - 256 to 298 ps, skew 42 ps (20 ps)
    * - mean arrival at the top's port registers, sign-off at SS, TT, FF
-     - 416, 321, 269 ps
-     - 414, 320, 267 ps
+     - 434, 335, 280 ps
+     - 432, 332, 276 ps
    * - top's tree to the engines' ``clk`` pins, flat at SS
-     - at most 153 ps (share 250 ps)
+     - at most 155 ps (share 250 ps)
      -
    * - engine's own tree, flat at SS
-     - at most 309 ps (share 400 ps)
+     - at most 329 ps (share 400 ps)
      -
    * - flat hold slack at FF, ``clk`` to ``aclk`` and ``aclk`` to ``clk``
-     - 24.30 ps and 42.01 ps
+     - 19.70 ps and 28.40 ps
      -
 
 The limits are 650 ps of insertion delay and 120 ps of skew over both
@@ -545,8 +544,10 @@ must be 0 in functional operation.
 Sign-off status
 ---------------
 
-Both levels passed sign-off whole, the engine first and the top on the
-engine's report. Flat timing of both levels at SS and FF in both modes, the
+On R11, the layout of the current RTL, the engine passed sign-off whole
+(SIGNOFF PASS), and the top passed every check but the static IR drop fed
+at its bumps, which is open (SIGNOFF OPEN, see Supplies). The tables below
+are those of release 1.4. Flat timing of both levels at SS and FF in both modes, the
 port budgets of all six engine instances, the equivalence of both final
 netlists with the RTL and the scan shift through all 57 chains were run on
 the same layouts.
@@ -607,9 +608,10 @@ These parts are estimates or were not checked:
 - DRC ran on a sample of windows (table above). Markers in rules that
   stock blocks of the kit also break were not judged.
 - The kit has no antenna rules, so antennas were not checked.
-- The static IR drop feeds every supply pin shape as an ideal source, and
-  the SRAMs' power is what their views and the configured macro power
-  state.
+- The engine's static IR drop feeds every supply pin of the engine as an
+  ideal source, and the top's feeds its bump points. Both draw each
+  macro's current at one point of each of its supply pins, and the SRAMs'
+  power is what their views and the configured macro power state.
 - One set of RC rules serves every corner.
 - The equivalence check holds ``scan_en`` at 0, pairs no registers, and at
   the top checks neither glitches nor the ``clk`` and ``aclk`` crossings.

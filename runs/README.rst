@@ -277,6 +277,41 @@ over the core.
      - 0
      - 62.6%
      - signoff.rst (SIGNOFF PASS at both levels with the release bars)
+   * - F1 to F7
+     - fe727bd's flow on 57c84f6 (F1), or 4c4022c's with the lines that
+       the record gives, not committed as builds
+     - engine, hold buffer recovery on the new netlist
+     - GDS
+     - -
+     - -
+     - -
+     - none
+     - 0
+     - 1,647 to 1,830 engine hold buffers
+     - layout.rst, R11
+   * - R11 (F8)
+     - 2d40b46
+     - both
+     - GDS, flat timing, port budgets, layout figures, power, sign-off
+       (``make record``)
+     - +27.6 engine, +29.6 top (sign-off); flat +22.0
+     - 0
+     - +0.8 engine, +2.3 top (sign-off); flat +4.3
+     - none
+     - 0
+     - 1,519 engine and 2,032 top hold buffers
+     - layout.rst, R11
+   * - four grids
+     - 2d40b46 with the grids that the record gives, not committed
+     - top grid for the bump-fed IR drop (T4: engine grid)
+     - GDS, IR drop read outside sign-off
+     - -
+     - -
+     - -
+     - none
+     - -
+     - ``VDD`` drop 2.18% to 2.61%, each breaking another bar
+     - layout.rst, R11
 
 Review of 976421c
 -----------------
@@ -446,3 +481,39 @@ Each finding on release 1.3, with the change, run or test that answers it.
    * - the top's layout kept an old engine's views
      - every top stage stamps the engine's views (a918974)
      - layout.rst, R10
+
+Review of release 1.4
+---------------------
+
+Each finding on release 1.4, with the change, run or test that answers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - answer
+     - record
+   * - the initial last-distance ring was reversed (r0 = 16)
+     - r0 = 4, r1 = 11, r2 = 15, r3 = 16 in the RTL, the model and the
+       interface (57c84f6); first copies at every distance from 1 to 19 in
+       the review cases of both levels, which fail on the old ring
+       (4a1af4c)
+     - verification.rst
+   * - the UTF8 second-byte lookup gave 2 for 0xC0-0xDF
+     - 0 up to 0xDF, 2 from 0xE0 (57c84f6); MODE 2 streams with a lead
+       byte 0xC0-0xDF two back in the review cases, which fail on the old
+       lookup (4a1af4c)
+     - verification.rst
+   * - WBITS 23 and 24 refused distances above 2^22 - 16
+     - a 23-bit window mask (57c84f6); ``make window``, a stream of
+       2^22 + 4 positions at WBITS 22, 23 and 24, in CI (b154124)
+     - doc/verification.rst, Windows of 23 and 24 bits
+   * - the top's IR sign-off fed every M9 strap
+     - fed at the bumps (97aa5af): 2.91% on ``VDD`` against 2.5%, listed
+       in signoff/pending
+     - layout.rst, R11
+   * - interface statements that a user of the ports could not settle
+     - the register file, stream parameter, north link and table port
+       rules, the one-position throughput and the 16-cycle latency
+       (aad6f23)
+     - doc/interface.rst
