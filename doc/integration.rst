@@ -121,7 +121,7 @@ M7.
    :width: 600
    :alt: placement of the top with its six engines
 
-   Placement of the top, R6. Cells are colored by the unit in their name,
+   Placement of the top, R11. Cells are colored by the unit in their name,
    cells with no unit in their name by the unit of the nearest named cell in
    the netlist, and the clock tree in grey.
 
@@ -129,7 +129,7 @@ M7.
    :width: 600
    :alt: placement of the engine with its eight SRAMs
 
-   Placement of the engine, R6, colored in the same way.
+   Placement of the engine, R11, colored in the same way.
 
 Pins
 ----
