@@ -278,24 +278,24 @@ the drop again.
    * - IR drop, engine
      - 0.383% ``VDD``, 0.380% ``VSS``
      - 0.5%
-     - R11
+     - REL15
    * - IR drop, top, fed at the bumps
      - 2.906% ``VDD`` (over the limit, open), 1.889% ``VSS``
      - 2.5%
-     - R11
+     - REL15
    * - IR drop, both levels added
      - 3.290% ``VDD`` (over the limit), 2.269% ``VSS``
      - 3%
-     - R11
+     - REL15
    * - power of the workload run at TT
      - 464.3 mW, each engine 73.4 mW, of which 54.1 mW in its SRAMs
      -
-     - R11
+     - REL15
    * - standard-cell power, all engines idle against full load, TT
      - 11.9 mW against 187.7 mW (6.33%), idle windows of 1,260 and 1,351
        cycles with AXI and credit traffic
      - 15%
-     - R11
+     - REL15
 
 Clocks
 ------
@@ -315,7 +315,7 @@ balanced against the engines' own trees. The ``aclk`` tree is built to the
 insertion delay of the ``clk`` registers beside the register file. The chip
 sees the insertion delay below as the latency of the block's clock pins.
 
-.. list-table:: Clock latency, R11
+.. list-table:: Clock latency, REL15
    :header-rows: 1
 
    * - figure
@@ -544,15 +544,15 @@ must be 0 in functional operation.
 Sign-off status
 ---------------
 
-On R11, the layout of the current RTL, the engine passed sign-off whole
-(SIGNOFF PASS), and the top passed every check but the static IR drop fed
-at its bumps, which is open (SIGNOFF OPEN, see Supplies). The tables below
-are those of release 1.4. Flat timing of both levels at SS and FF in both modes, the
-port budgets of all six engine instances, the equivalence of both final
-netlists with the RTL and the scan shift through all 57 chains were run on
-the same layouts.
+Release 1.5 (REL15, commit 74d91ce) was signed off from a clean checkout,
+the engine first and the top on the engine's report. The engine passed with
+the release bars. The top passed every check but the static IR drop fed at
+its bumps (see Supplies), so it is not signed off. Flat timing of both
+levels at SS and FF in both modes, the port budgets of all six engine
+instances, the equivalence of both final netlists with the RTL and the scan
+shift through all 57 chains were run on the same layouts.
 
-.. list-table:: Sign-off with the release bars, release 1.4 (REL14), commit fe727bd
+.. list-table:: Sign-off with the release bars, release 1.5 (REL15), commit 74d91ce
    :header-rows: 1
 
    * - item
@@ -560,15 +560,16 @@ the same layouts.
      - ``psel_top``
    * - verdict
      - SIGNOFF PASS, 29 checks passed
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF FAIL, 29 checks passed, ``ir`` failed (``VDD``
+       2.906% against 2.5%)
    * - DRC windows run
      - 47 of 231
      - 357 of 1,785
    * - rules whose markers were not judged
-     - 11
+     - 12
      - 15
 
-.. list-table:: Flat timing of both levels, REL14, commit fe727bd (``make flat-timing``)
+.. list-table:: Flat timing of both levels, REL15, commit 74d91ce (``make flat-timing``)
    :header-rows: 1
 
    * - corner and mode
@@ -577,25 +578,25 @@ the same layouts.
      - worst into an engine (setup, hold)
      - worst out of an engine (setup, hold)
    * - SS, func
-     - +13.49 ps (inside the engines)
-     - +28.24 ps
-     - +175.48, +110.63 ps
-     - +293.63, +119.34 ps
+     - +22.03 ps (inside the engines)
+     - +19.77 ps
+     - +169.20, +132.72 ps
+     - +305.85, +89.64 ps
    * - FF, func
-     - +200.72 ps
-     - +5.66 ps (top)
-     - +447.64, +36.91 ps
-     - +531.69, +44.66 ps
+     - +187.16 ps
+     - +4.26 ps (top)
+     - +437.63, +44.17 ps
+     - +535.82, +33.72 ps
    * - SS, shift
-     - +4016.73 ps
-     - +28.24 ps
-     - +4016.73, +110.63 ps
-     - +6202.79, +119.34 ps
+     - +4219.62 ps
+     - +19.77 ps
+     - +4219.62, +132.72 ps
+     - +6297.18, +89.64 ps
    * - FF, shift
-     - +5501.20 ps
-     - +5.66 ps
-     - +5501.20, +36.91 ps
-     - +6587.33, +44.66 ps
+     - +5609.59 ps
+     - +4.26 ps
+     - +5609.59, +44.17 ps
+     - +6636.62, +33.72 ps
 
 These parts are estimates or were not checked:
 

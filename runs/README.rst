@@ -301,6 +301,18 @@ over the core.
      - 0
      - 1,519 engine and 2,032 top hold buffers
      - layout.rst, R11
+   * - REL15
+     - 74d91ce
+     - both, from a clean checkout
+     - GDS, release sign-off, project checks, hand-off views
+     - +27.6 engine, +29.6 top; flat +22.0
+     - 0
+     - +0.8 engine, +2.3 top; flat +4.3
+     - none
+     - 0
+     - 62.5%
+     - signoff.rst (engine SIGNOFF PASS; top SIGNOFF FAIL on the ``VDD``
+       drop alone)
    * - four grids
      - 2d40b46 with the grids that the record gives, not committed
      - top grid for the bump-fed IR drop (T4: engine grid)

@@ -714,6 +714,87 @@ size of the netlist that each query times. A run in which the DRC deck took
 speed the audit would take about 5,000 s, under half of the 10,800 s that
 ``patience = 3`` now allows.
 
+REL15: release 1.5
+------------------
+
+Release 1.5 carries the parse rules of RFC 7932 (57c84f6): the initial
+last-distance ring r0 = 4, r1 = 11, r2 = 15, r3 = 16, the UTF8
+second-byte class 0 for 0xC0 to 0xDF, and a 23-bit window mask for WBITS
+23 and 24. The review cases of both levels hold first copies at every
+distance from 1 to 19 and UTF8 lead bytes (4a1af4c), ``make window`` runs
+the engine on a stream of 2^22 + 4 positions (b154124), the engine's hold
+repair runs once on the global routes (4c4022c, runs/layout.rst, R11), the
+top keeps its port buffers (2d40b46), and the top's IR check is fed at its
+bumps (97aa5af). ``make record`` ran on R11's build, the engine from 15:10
+and the top from 15:33 to 16:50 on the engine's report, and rewrote both
+levels' lines of runs/signoff.csv (74d91ce)::
+
+    RECORD PASS: psel_engine SIGNOFF PASS, whole run, 73.383 mW
+    SIGNOFF OPEN psel_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    RECORD PASS: psel_top 464.345 mW over 6 x 73.383 mW, both as recorded in runs/signoff.csv
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran once from a clean
+checkout of commit 74d91ce with ``build/`` empty, in 105 minutes (16:51
+to 18:37). Both levels
+came out with the same DEF as R11's build. The engine passed with the
+release bars, and the top did not, on its ``VDD`` drop alone, which is
+listed in signoff/pending and which the release bars do not allow open::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_engine_latency_cycles=11 synth_cells=43785 ... cell_area_um2=7464.3 ... power_mw=73.383 period_ns=0.8 setup_slack_ns=0.02756 hold_slack_ns=0.000833 ...
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    FAIL  ir           1 of 2 items passed, 1743 s
+            fail drop/VDD: 2.9061 % (at most 2.5), 20.3 mV at u_eng1 (393.444, 283.857) [open: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=7.5 bench_latency_cycles=15 synth_cells=35252 ... cell_area_um2=9957.2 ... power_mw=464.35 period_ns=0.8 setup_slack_ns=0.029593 hold_slack_ns=0.002253 ...
+    SIGNOFF FAIL psel_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top's failed run stops ``make signoff`` before the project's checks, so
+these ran in the same checkout on the same build, from 17:03, beside
+the sign-off (``make -k
+scan-sim xprop equiv flat-timing budgets layout-figures power ir-sources
+handoff placement-pictures`` and ``flow/scripts/ir_total.py``)::
+
+    SCAN PASS psel_engine: 8 chains traced as stitched and shifted at their length
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 40 s, 66858 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 20 s, 142143 physical cells deleted
+    worst          22.03          19.77         4219.62         19.77          187.16         4.26          5609.59         4.26
+    clk to aclk    189.90         59.01         5557.33         59.01          454.81         19.70         6258.25         19.70
+    aclk to clk    269.29         90.37         9469.29         90.37          508.75         28.40         9708.75         28.40
+    PORT BUDGETS PASS
+    pass subsystem (6 engines) SLVT share        10.9%  at most 32%
+    HOLD BUFFERS PASS: the engine holds 1519 hold buffers of 124.0 um2, within 1636 and 143.4 um2
+    HOLD BUFFERS PASS: the top holds 2032 hold buffers of 159.2 um2, within 2555 and 186.9 um2
+    POWER PASS: idle standard-cell power is 6.33% of full load, within 15%
+    FAIL VDD: 0.383% (psel_engine) + 2.906% (psel_top) = 3.290% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.889% (psel_top) = 2.269% (at most 3.0%)
+    HANDOFF PASS: 30 views of 2 levels at 74d91ce (clean), manifest build/handoff/manifest.json
+    COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
+
+The two crossing hold slacks of flat timing at FF are 19.70 ps from
+``clk`` to ``aclk`` and 28.40 ps from ``aclk`` to ``clk`` (59.01 and 90.37
+ps at SS), and bound the offset of ``aclk`` against ``clk`` at the pins
+(*PSEL chip integration*, Clocks). Flat ``clk`` arrives at 367 to 483 ps at
+SS, skew 116.7 ps (105.5 ps with pessimism removal), and ``aclk`` at 402
+to 462 ps, skew 59.7 ps. From the same workload run, the six engines'
+standard-cell power is 154.3 mW at full load and 1.47 mW idle, and the
+top's own 33.4 and 10.4 mW. The budget table is runs/budget_use.rst, with
+the worst setup use 81.9% (``scan_en``, u_eng0) and the least
+minimum-delay margin 4.6 ps (``cout_lit``, u_eng2, SS). The engine's
+sign-off hold slack is +0.8 ps. The lead proof is not part of the release
+command and was not run again. formal/ did not change, and of the RTL that
+the proof reads only psel_pkg.sv changed, in the ring constants, which no
+module of the proof uses. CI runs the top bench under the proof's rules
+(``make lead-assume``) on the new RTL.
+
+The top's constraint audit took 3,983 s (func) and 3,996 s (shift) beside
+the DRC deck (2,695 s into the run) and the project's checks, and its
+checks ended 4,596 s into the top's run, against the time-out of 10,800 s.
+In the record run it took about 4,260 s.
+
 Release history and open items in detail
 ----------------------------------------
 
@@ -727,7 +808,8 @@ then of the top with ``--record``. It fails unless the engine's run passed
 whole and the top's recorded power exceeds that of its six engines.
 
 Release 1.0 is recorded in REL, release 1.1 in REL11, release 1.2 in
-REL12 and REL12R, release 1.3 in REL13 and release 1.4 in REL14 above.
+REL12 and REL12R, release 1.3 in REL13, release 1.4 in REL14 and the
+release run of 1.5, which the top did not pass, in REL15 above.
 
 The open and weak points as release 1.2 left them, in detail:
 
