@@ -162,7 +162,7 @@ $(eval $(call stage_rules,$(TOP),psel_top,scan,pdn,flow/psel_top/settings.tcl $(
 $(eval $(call stage_rules,$(TOP),psel_top,place,scan,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
 $(eval $(call stage_rules,$(TOP),psel_top,cts,place,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
 $(eval $(call stage_rules,$(TOP),psel_top,route,cts,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
-$(eval $(call stage_rules,$(TOP),psel_top,eco,route,constraints/psel_top.func.sdc flow/psel_top/settings.tcl $(TOP_ENGINE_INPUTS)))
+$(eval $(call stage_rules,$(TOP),psel_top,eco,route,constraints/psel_top.func.sdc flow/psel_top/settings.tcl flow/psel_top/centre_straps.tcl $(TOP_ENGINE_INPUTS)))
 $(eval $(call stage_rules,$(TOP),psel_top,final,eco,flow/psel_top/settings.tcl flow/scripts/merge_gds.py $(ENGINE)/views/psel_engine.gds))
 
 floorplan-top: $(TOP)/scan.odb
@@ -194,12 +194,19 @@ ci-flow: final-engine final-top
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top --selftest $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/place.def
 	$(PYTHON) flow/scripts/check_floorplan.py --level psel_top $(TOP)/final.def
-	$(MAKE) layout-figures equiv flat-timing budgets ir-sources
+	$(MAKE) layout-figures equiv flat-timing budgets ir-sources centre-straps-selftest
 	$(MAKE) scan-sim xprop SCAN_ENGINE_STAGE=final SCAN_TOP_STAGE=final
 	$(SIGNOFF) run signoff/psel_engine.toml --early $(ENGINE)/place.def --out $(BUILD)/signoff/psel_engine_early
 	$(SIGNOFF) run signoff/psel_top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/psel_top_early
 	$(SIGNOFF) run signoff/psel_engine.toml --only slack --out $(BUILD)/signoff/psel_engine_slack
 	$(SIGNOFF) run signoff/psel_top.toml --only slack --out $(BUILD)/signoff/psel_top_slack
+
+# the clearance check of the eco stage's centre straps, on two bad inputs and the routed database
+.PHONY: centre-straps-selftest
+centre-straps-selftest: $(TOP)/route.odb
+	@$(call pnr_run,$(TOP),flow/psel_top/centre_straps_selftest.tcl,) > $(TOP)/centre_straps_selftest.log 2>&1 \
+		|| { tail -20 $(TOP)/centre_straps_selftest.log; exit 1; }
+	@grep "centre straps selftest" $(TOP)/centre_straps_selftest.log
 
 # equivalence of the final netlists with the RTL, with the engine compared at its pins in the top
 EQUIV_DIR := $(BUILD)/equiv

@@ -80,6 +80,10 @@ set markers [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 if {$markers} { error "eco: [file tail $drc_report] holds $markers router violations" }
 
+# a VDD strap over each engine's middle, where the drop analysis draws the engine's current
+source [file join $flow_dir psel_top centre_straps.tcl]
+centre_straps $engine_master
+
 save_stage eco
 
 # reports
