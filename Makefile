@@ -261,7 +261,7 @@ signoff: final-engine final-top
 		--top $(BUILD)/signoff/psel_top/report.json
 	$(MAKE) handoff placement-pictures
 
-# the engine on a stream of 2^22 + 4 positions with one candidate beyond the 22-bit window, at WBITS 22, 23 and 24
+# the engine on a stream of 2^22 + 4 positions with candidates at both bounds of the window rule, at WBITS 22, 23 and 24
 WINDOW_DIR := $(BUILD)/window
 .PHONY: window
 window:

@@ -127,7 +127,8 @@ recorded in runs/.
      - minor
      - Window bits per stream; such a candidate is empty.
      - ``engine:review``, candidates at and beyond the window edge;
-       ``make window``, a distance of 2^22 - 2 at WBITS 22, 23 and 24
+       ``make window``, candidates at both bounds of the window rule at
+       WBITS 22, 23 and 24
    * - R18
      - ``scan_en`` changes were timed in no mode.
      - minor

@@ -142,43 +142,106 @@ simulator, once for each WBITS of 22, 23 and 24.
 After reset the testbench loads every LITCOST entry as 200, every CMD and
 DIST entry as 20, the context map as 0 and LITEST as 80. It then offers one
 stream of 2^22 + 4 positions on link 0 with MODE, NPOSTFIX and NDIRECT at
-0. The byte of position i is the low byte of i ^ (i >> 8) ^ (i >> 16), and
-only position 4,194,302 (2^22 - 2) has a candidate, at distance 4,194,302
-with length 2. Both lanes get their credit back one edge after each
-record, so the engine takes a position in every cycle.
+0. The byte of position i is the low byte of i ^ (i >> 8) ^ (i >> 16).
+Seven positions near 2^22 have a candidate, each as candidate 0 with
+length 2, and no other position has one. The candidates lie three or more
+positions apart, so no copy covers a candidate and no candidate has a lazy
+estimate. With these costs a valid candidate of this stream gains at least
+120 quarter bits, so it is always a copy, and a refused one is a literal.
+Both lanes get their credit back one edge after each record, so the engine
+takes a position in every cycle.
 
 The driver derives the expected command records from the parse rules,
-independently of the RTL:
+independently of the RTL. The candidates probe both bounds of
+d <= min(*pos*, 2^WBITS - 16):
 
 .. list-table::
    :header-rows: 1
 
-   * - WBITS
-     - position 4,194,302
-     - command records
-   * - 22
-     - literal, since the distance is above 2^22 - 16
-     - stream start, 2,048 meta-block ends of 2,048 literals, stream end
-       with 4
-   * - 23, 24
-     - copy with insert code 20 (extra 956), copy code 0 and distance code
-       56 (extra 1)
-     - stream start, 2,047 meta-block ends, the copy, stream end with 4
+   * - position
+     - distance
+     - bound probed
+     - WBITS 22
+     - WBITS 23 and 24
+   * - 2^22 - 26
+     - 2^22 - 25
+     - *pos* + 1
+     - literal
+     - literal
+   * - 2^22 - 22
+     - 2^22 - 22
+     - *pos*
+     - copy, distance code 55
+     - copy, distance code 55
+   * - 2^22 - 14
+     - 2^22 - 16
+     - window of WBITS 22
+     - copy, distance code 55
+     - copy, distance code 55
+   * - 2^22 - 10
+     - 2^22 - 15
+     - window of WBITS 22
+     - literal
+     - copy, short code 5 (r0 + 1)
+   * - 2^22 - 6
+     - 2^22 - 6
+     - *pos*
+     - literal
+     - copy, distance code 55
+   * - 2^22 - 2
+     - 2^22 - 1
+     - *pos* + 1
+     - literal
+     - literal
+   * - 2^22 + 1
+     - 2^22 - 1
+     - largest distance
+     - literal
+     - copy, distance code 56 (extra 2)
 
-Each value makes 2,050 command and 600,065 literal records. The testbench
+The first copy closes a run of 2,026 literals after 2,047 meta-block ends of
+2,048. WBITS 22 makes 2,051 command and 600,065 literal records, and WBITS
+23 and 24 make 2,054 command and 600,066 literal records. The testbench
 compares every command record with the list and every literal record with
 the bytes of its run, which it follows through the listed commands. A run
 fails on any difference, on a missing or extra record, on a record sent
 without a lane credit, and on a time-out: the engine must be idle 20,000
 cycles after the last position, the run must end within 9/8 of the
 positions plus 20,905 cycles, and the simulation within 1,200 s of wall
-time, build included. A separate comparison with the reference model gave
-the same command and literal records for all three values.
+time, build included. The driver also fails if the rules make a literal of
+a valid candidate. A separate comparison with the reference model gave the
+same command and literal records for all three values.
 
-On the RTL of REL14, whose window mask has 22 bits, WBITS 23 and 24 fail
-at command record 2,048, a meta-block end where the copy is expected, and
-at literal record 600,063, the last of the run before the copy, which holds
-four bytes instead of two. WBITS 22 passes there and on the current RTL.
+Copies of the RTL with the intake's candidate check changed were used to
+show that each bound fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - window mask of 22 bits, as in REL14
+     - WBITS 23 and 24 fail at command record 2,050, the stream end where
+       the copy at 2^22 - 10 is expected, at literal records 600,062 to
+       600,064, and on a time-out with three command records missing.
+       WBITS 22 passes.
+   * - window of 2^WBITS - 15
+     - WBITS 22 fails at command record 2,050, a copy at 2^22 - 10 where
+       the stream end is expected, on one extra command record and at
+       literal records 600,062 to 600,064. WBITS 23 and 24 pass.
+   * - window of 2^WBITS - 17 (d < 2^WBITS - 16)
+     - WBITS 22 fails at command record 2,049, the stream end where the
+       copy at 2^22 - 14 is expected, at literal records 600,061 to
+       600,064, and on a time-out with one command record missing. WBITS
+       23 and 24 pass.
+   * - d < *pos* in place of d <= *pos*
+     - Every WBITS fails at command record 2,048, where the copy at
+       2^22 - 22 is missing, and at literal records from 600,060. At WBITS
+       23 and 24 the copies at 2^22 - 6 and 2^22 + 1 are missing as well,
+       because the intake's position count stops at 2^22 - 1.
+
+The windows of WBITS 23 and 24 reach beyond every 22-bit distance, so a
+wrong bound there cannot be seen at the ports, and those runs pass.
 
 South link lead
 ---------------

@@ -8,6 +8,7 @@ module window_engine_tb;
   localparam int RESET_CYCLES = 20;
   localparam int TABLE_WORDS = 905;
   localparam int COMMANDS_MAX = 8192;
+  localparam int CANDIDATES_MAX = 64;
   localparam int DRAIN_LIMIT = 20000;
   localparam int ERROR_LIMIT = 10;
   localparam int COPY_BASE [22] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 18, 22, 30, 38, 54, 70, 102, 134, 198, 326, 582};
@@ -15,9 +16,9 @@ module window_engine_tb;
   // stream and expected records, given by the driver
   int wbits = 0;
   int positions = 0;
-  int candidate = -1;
-  int distance = 0;
-  int length = 0;
+  string candidates_file = "";
+  int candidate_count = 0;
+  logic [63:0] candidate_list [CANDIDATES_MAX];
   string commands_file = "";
   int commands = 0;
   int literals = 0;
@@ -89,6 +90,10 @@ module window_engine_tb;
   endtask
 
   // stream content
+  // each line of the candidate list is candidate 0 of one position, {position[31:0], length[9:0], distance[21:0]},
+  // in position order
+  int candidate_next = 0;
+
   function automatic logic [7:0] byte_at(input int index);
     return 8'(index ^ (index >> 8) ^ (index >> 16));
   endfunction
@@ -97,7 +102,10 @@ module window_engine_tb;
     logic [263:0] data;
     data = '0;
     data[7:0] = byte_at(index);
-    if (index == candidate) data[8 +: 32] = {10'(length), 22'(distance)};
+    if (candidate_next < candidate_count && int'(candidate_list[candidate_next][63:32]) == index) begin
+      data[8 +: 32] = candidate_list[candidate_next][31:0];
+      candidate_next++;
+    end
     return data;
   endfunction
 
@@ -127,6 +135,7 @@ module window_engine_tb;
   int cmd_next = 0;
   int lit_next = 0;
   int copies = 0;
+  int cmd_position = 0;
   int cycle_limit = 0;
 
   // literal runs, followed through the expected commands
@@ -151,10 +160,12 @@ module window_engine_tb;
   endfunction
 
   task automatic check_command(input logic [63:0] record);
+    if (record_kind(record) != KIND_START) cmd_position += insert_length(record);
     if (record_kind(record) == KIND_COPY) begin
       copies++;
-      $display("copy command %0d: insert code %0d extra %0d, copy code %0d extra %0d, distance code %0d extra %0d",
-               cmd_next, record[4:0], record[14:5], record[19:15], record[28:20], record[37:29], record[58:38]);
+      $display("copy command %0d at position %0d: insert code %0d extra %0d, copy code %0d extra %0d, distance code %0d extra %0d",
+               cmd_next, cmd_position, record[4:0], record[14:5], record[19:15], record[28:20], record[37:29], record[58:38]);
+      cmd_position += copy_length(record);
     end
     if (cmd_next >= commands) fail($sformatf("command record %h beyond the %0d expected", record, commands));
     else if (record !== expected[cmd_next])
@@ -248,12 +259,31 @@ module window_engine_tb;
     int waited;
 
     if (!$value$plusargs("wbits=%d", wbits) || !$value$plusargs("positions=%d", positions) ||
-        !$value$plusargs("candidate=%d", candidate) || !$value$plusargs("distance=%d", distance) ||
-        !$value$plusargs("length=%d", length) || !$value$plusargs("commands=%s", commands_file) ||
-        !$value$plusargs("command_count=%d", commands) || !$value$plusargs("literal_count=%d", literals)) begin
-      fail("plusargs wbits, positions, candidate, distance, length, commands, command_count and literal_count are all needed");
+        !$value$plusargs("candidates=%s", candidates_file) || !$value$plusargs("candidate_count=%d", candidate_count) ||
+        !$value$plusargs("commands=%s", commands_file) || !$value$plusargs("command_count=%d", commands) ||
+        !$value$plusargs("literal_count=%d", literals)) begin
+      fail("plusargs wbits, positions, candidates, candidate_count, commands, command_count and literal_count are all needed");
       finish_run();
     end
+
+    // candidates
+    if (candidate_count <= 0 || candidate_count >= CANDIDATES_MAX) begin
+      fail($sformatf("%0d candidates, the testbench holds 1 to %0d", candidate_count, CANDIDATES_MAX - 1));
+      finish_run();
+    end
+    for (int i = 0; i < CANDIDATES_MAX; i++) candidate_list[i] = '1;
+    $readmemh(candidates_file, candidate_list);
+    if (candidate_list[candidate_count-1] === '1 || candidate_list[candidate_count] !== '1) begin
+      fail($sformatf("%s does not hold exactly %0d candidates", candidates_file, candidate_count));
+      finish_run();
+    end
+    for (int i = 0; i < candidate_count; i++)
+      if (int'(candidate_list[i][63:32]) >= positions || (i > 0 && candidate_list[i][63:32] <= candidate_list[i-1][63:32])) begin
+        fail($sformatf("candidate %0d lies at position %0d, out of order or beyond the stream", i, candidate_list[i][63:32]));
+        finish_run();
+      end
+
+    // expected commands
     if (commands <= 0 || commands >= COMMANDS_MAX) begin
       fail($sformatf("%0d expected command records, the testbench holds 1 to %0d", commands, COMMANDS_MAX - 1));
       finish_run();
@@ -276,8 +306,7 @@ module window_engine_tb;
 
     cin_wbits = 5'(wbits);
     cycle_limit = positions + positions / 8 + TABLE_WORDS + DRAIN_LIMIT;
-    $display("window_engine_tb: wbits %0d, %0d positions, candidate (%0d, %0d) at position %0d",
-             wbits, positions, distance, length, candidate);
+    $display("window_engine_tb: wbits %0d, %0d positions, %0d candidates", wbits, positions, candidate_count);
 
     cycles(RESET_CYCLES);
     rst_n = 1'b1;
@@ -305,6 +334,7 @@ module window_engine_tb;
     // nothing more may follow
     cycles(64);
     if (run_left != 0 || next_run()) fail("expected literal records are missing");
+    if (candidate_next != candidate_count) fail($sformatf("%0d of %0d candidates offered", candidate_next, candidate_count));
     finish_run();
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the engine on one stream of more than 2^22 positions whose only candidate lies just beyond the 22-bit window."""
+"""Run the engine on one stream of more than 2^22 positions with candidates at the edges of the window rule."""
 
 import argparse
 import json
@@ -11,11 +11,23 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import simulate  # noqa: E402
 
 BENCH = "window_engine_tb"
-POSITIONS = (1 << 22) + 4
-CANDIDATE = (1 << 22) - 2
-DISTANCE = CANDIDATE
+EDGE = 1 << 22
+POSITIONS = EDGE + 4
 LENGTH = 2
 WBITS = (22, 23, 24)
+
+# (position, distance) of each candidate, offered as candidate 0 of its position
+# The candidates lie three or more positions apart, so that no copy of length 2 covers one and no lazy estimate
+# sees one.
+CANDIDATES = [
+    (EDGE - 26, EDGE - 25),
+    (EDGE - 22, EDGE - 22),
+    (EDGE - 14, EDGE - 16),
+    (EDGE - 10, EDGE - 15),
+    (EDGE - 6, EDGE - 6),
+    (EDGE - 2, EDGE - 1),
+    (EDGE + 1, EDGE - 1),
+]
 
 # cost tables and stream parameters of the run
 LITCOST = 200
@@ -151,6 +163,10 @@ def parse(wbits, positions, candidates):
     return commands, literals, copies
 
 
+def near(index):
+    return f"2^22{index - EDGE:+d}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design description of the engine; its RTL is read "
@@ -166,11 +182,21 @@ def main():
     for wbits in args.wbits:
         started = time.monotonic()
         folder = os.path.join(args.out, f"wbits{wbits}")
-        commands, literals, copies = parse(wbits, POSITIONS, {CANDIDATE: [(DISTANCE, LENGTH)]})
-        decision = ", ".join(f"copy at {index} (distance code {dcode}, extra {dextra})"
-                             for index, dcode, dextra in copies) or f"literal at {CANDIDATE}"
+        commands, literals, copies = parse(wbits, POSITIONS, {index: [(d, LENGTH)] for index, d in CANDIDATES})
+        window = (1 << wbits) - 16
+        valid = [index for index, d in CANDIDATES if 1 <= d <= min(index, window)]
+        refused = [index for index, _ in CANDIDATES if index not in valid]
+        decision = f"copies at {', '.join(map(near, valid)) or 'none'}, " \
+            f"literals at {', '.join(map(near, refused)) or 'none'}"
         try:
+            # a valid candidate that the costs turn into a literal would not show the window
+            if [index for index, _, _ in copies] != valid:
+                raise ValueError(f"the rules make copies at {[near(index) for index, _, _ in copies]}, "
+                                 f"not at every valid candidate {[near(index) for index in valid]}")
             os.makedirs(folder, exist_ok=True)
+            listed = os.path.join(os.path.abspath(folder), "candidates.hex")
+            with open(listed, "w") as handle:
+                handle.write("".join(f"{index << 32 | LENGTH << 22 | d:016x}\n" for index, d in CANDIDATES))
             expected = os.path.join(os.path.abspath(folder), "commands.hex")
             with open(expected, "w") as handle:
                 handle.write("".join(f"{record:016x}\n" for record in commands))
@@ -178,8 +204,8 @@ def main():
                 files = [os.path.join(root, path) for path in json.load(handle)["files"]]
             files = [simulate.write_cell_models(os.path.join(folder, "cells.v"))] + simulate.macro_models(args.design) \
                 + files + [os.path.join(simulate.ROOT, "tb", "psel_tb_pkg.sv"), bench]
-            plusargs = [f"+wbits={wbits}", f"+positions={POSITIONS}", f"+candidate={CANDIDATE}",
-                        f"+distance={DISTANCE}", f"+length={LENGTH}", f"+commands={expected}",
+            plusargs = [f"+wbits={wbits}", f"+positions={POSITIONS}", f"+candidates={listed}",
+                        f"+candidate_count={len(CANDIDATES)}", f"+commands={expected}",
                         f"+command_count={len(commands)}", f"+literal_count={literals}"]
             code, log = simulate.run("SIM_TWO_STATE", files, BENCH, folder, plusargs, timeout=args.timeout)
             failed = simulate.failures(log)
