@@ -233,7 +233,8 @@ straps cross and join by vias.
      - 0.288 um at a 5.4 um pitch
    * - M7
      -
-     - 0.544 um at a 5.4 um pitch, over the engines' M6 pins
+     - 0.544 um at a 5.4 um pitch, over the engines' M6 pins, and one more
+       ``VDD`` strap over each engine's middle
    * - M8
      -
      - 1.6 um at a 5.2 um pitch
@@ -263,10 +264,11 @@ bump joined to the M9 straps under its 16 um pad. The top's static IR
 sign-off feeds each rail at the points where its M9 straps cross its M8
 straps under its bumps, 651 points a rail (signoff/psel_top.sources.toml,
 written from the grid by ``make ir-sources``). The engine's sign-off feeds
-every M6 supply pin of the engine. The top's ``VDD`` drop is over its
-share, and the sum over both levels over 3% (table below, and
-runs/layout.rst, R11). A chip with fewer bumps over the block must analyse
-the drop again.
+every M6 supply pin of the engine. The top's analysis draws each engine's
+current at the middle of its M6 pins, so the top carries one more ``VDD``
+strap over each engine's middle (runs/layout.rst, R12). Both rails are
+within the top's share and the sum within 3% (table below). A chip with
+fewer bumps over the block must analyse the drop again.
 
 .. list-table:: Power and static IR drop
    :header-rows: 1
@@ -278,24 +280,24 @@ the drop again.
    * - IR drop, engine
      - 0.383% ``VDD``, 0.380% ``VSS``
      - 0.5%
-     - REL15
+     - REL16
    * - IR drop, top, fed at the bumps
-     - 2.906% ``VDD`` (over the limit, open), 1.889% ``VSS``
+     - 1.876% ``VDD``, 1.889% ``VSS``
      - 2.5%
-     - REL15
+     - REL16
    * - IR drop, both levels added
-     - 3.290% ``VDD`` (over the limit), 2.269% ``VSS``
+     - 2.259% ``VDD``, 2.269% ``VSS``
      - 3%
-     - REL15
+     - REL16
    * - power of the workload run at TT
      - 464.3 mW, each engine 73.4 mW, of which 54.1 mW in its SRAMs
      -
-     - REL15
+     - REL16
    * - standard-cell power, all engines idle against full load, TT
      - 11.9 mW against 187.7 mW (6.33%), idle windows of 1,260 and 1,351
        cycles with AXI and credit traffic
      - 15%
-     - REL15
+     - REL16
 
 Clocks
 ------
@@ -315,7 +317,7 @@ balanced against the engines' own trees. The ``aclk`` tree is built to the
 insertion delay of the ``clk`` registers beside the register file. The chip
 sees the insertion delay below as the latency of the block's clock pins.
 
-.. list-table:: Clock latency, REL15
+.. list-table:: Clock latency, REL16
    :header-rows: 1
 
    * - figure
@@ -544,15 +546,14 @@ must be 0 in functional operation.
 Sign-off status
 ---------------
 
-Release 1.5 (REL15, commit 74d91ce) was signed off from a clean checkout,
-the engine first and the top on the engine's report. The engine passed with
-the release bars. The top passed every check but the static IR drop fed at
-its bumps (see Supplies), so it is not signed off. Flat timing of both
+Release 1.6 (REL16, commit 5384467) was signed off from a clean checkout,
+the engine first and the top on the engine's report, and both levels passed
+with the release bars. Flat timing of both
 levels at SS and FF in both modes, the port budgets of all six engine
 instances, the equivalence of both final netlists with the RTL and the scan
 shift through all 57 chains were run on the same layouts.
 
-.. list-table:: Sign-off with the release bars, release 1.5 (REL15), commit 74d91ce
+.. list-table:: Sign-off with the release bars, release 1.6 (REL16), commit 5384467
    :header-rows: 1
 
    * - item
@@ -560,8 +561,7 @@ shift through all 57 chains were run on the same layouts.
      - ``psel_top``
    * - verdict
      - SIGNOFF PASS, 29 checks passed
-     - SIGNOFF FAIL, 29 checks passed, ``ir`` failed (``VDD``
-       2.906% against 2.5%)
+     - SIGNOFF PASS, 30 checks passed
    * - DRC windows run
      - 47 of 231
      - 357 of 1,785
@@ -569,7 +569,7 @@ shift through all 57 chains were run on the same layouts.
      - 12
      - 15
 
-.. list-table:: Flat timing of both levels, REL15, commit 74d91ce (``make flat-timing``)
+.. list-table:: Flat timing of both levels, REL16, commit 5384467 (``make flat-timing``)
    :header-rows: 1
 
    * - corner and mode

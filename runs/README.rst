@@ -324,6 +324,40 @@ over the core.
      - -
      - ``VDD`` drop 2.18% to 2.61%, each breaking another bar
      - layout.rst, R11
+   * - centre strap in the grid
+     - b647d4a's flow with the straps as macro grids in the ``pdn`` stage,
+       not committed
+     - top
+     - GDS, flat timing, IR drop read outside sign-off
+     - +30.7 (flow); flat +22.0
+     - 0
+     - +3.5 (flow); flat -4.76 at the top
+     - none
+     - 0
+     - ``VDD`` 1.88%; flat ``clk`` skew 122.7 ps; 2,041 top hold buffers
+     - layout.rst, R12
+   * - R12
+     - 1d417e8
+     - top (engine as R11)
+     - GDS, sign-off of grid, routing, LVS, DRC and IR
+     - as R11
+     - 0
+     - as R11
+     - none
+     - 0
+     - ``VDD`` 1.876%, ``VSS`` 1.889% (sign-off)
+     - layout.rst, R12
+   * - REL16
+     - 5384467
+     - both, from a clean checkout
+     - GDS, release sign-off, project checks, hand-off views
+     - +27.6 engine, +29.6 top; flat +22.0
+     - 0
+     - +0.8 engine, +2.3 top; flat +4.3
+     - none
+     - 0
+     - 62.5%
+     - signoff.rst (SIGNOFF PASS at both levels)
 
 Review of 976421c
 -----------------

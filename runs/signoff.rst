@@ -795,6 +795,76 @@ the DRC deck (2,695 s into the run) and the project's checks, and its
 checks ended 4,596 s into the top's run, against the time-out of 10,800 s.
 In the record run it took about 4,260 s.
 
+REL16: release 1.6
+------------------
+
+Release 1.6 is release 1.5 with one more ``VDD`` strap on M7 over each
+engine's middle, drawn by the top's ``eco`` stage on the routed database
+(1d417e8, runs/layout.rst, R12), the top's IR row taken out of
+signoff/pending (8631dfb), and the window run probing both bounds of the
+window rule (5384467). The strap changes no cell and no signal wire, so
+every figure of runs/signoff.csv stands as REL15 recorded it, and the
+release bars compare with those lines.
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
+commit 5384467 with ``build/`` empty, from 20:33. A first start of the
+same command beside a CI run ran out of memory in the top's sign-off and
+was stopped, and this run started again with ``build/`` emptied. Both
+levels came out with the same DEF as the R12 build of main, and the top's
+DEF differs from R11's only in the straps. Both levels passed with the
+release bars::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_engine_latency_cycles=11 synth_cells=43785 ... cell_area_um2=7464.3 ... power_mw=73.383 period_ns=0.8 setup_slack_ns=0.02756 hold_slack_ns=0.000833 ...
+    SIGNOFF PASS psel_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  ir           2 of 2 items passed, 978 s
+    PASS  drc          3 of 3 items passed, 1618 s
+            note: the deck ran on 357 of the die's 1785 windows; --seed draws others
+    PASS  sdc          21 of 21 items passed, 3197 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_throughput_gbps=7.5 bench_latency_cycles=15 synth_cells=35252 ... cell_area_um2=9957.2 ... power_mw=464.35 period_ns=0.8 setup_slack_ns=0.029593 hold_slack_ns=0.002253 ...
+    SIGNOFF PASS psel_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's drop items read::
+
+    drop/VDD: 1.8757 % (at most 2.5), 13.1 mV at u_eng1 (393.444, 283.857)
+    drop/VSS: 1.8887 % (at most 2.5), 13.2 mV at u_eng2 (107.676, 171.153)
+
+``make signoff`` then ran the project's checks in the same checkout::
+
+    SCAN PASS psel_engine: 8 chains traced as stitched and shifted at their length
+    SCAN PASS psel_top: 57 chains traced as stitched and shifted at their length
+    XPROP PASS psel_top netlist
+    psel_engine: EQUIVALENT, exit 0, 31 s, 66858 physical cells deleted
+    psel_top: EQUIVALENT, exit 0, 16 s, 142143 physical cells deleted
+    worst          22.03          19.77         4219.62         19.77          187.16         4.26          5609.59         4.26
+    clk to aclk    189.90         59.01         5557.33         59.01          454.81         19.70         6258.25         19.70
+    aclk to clk    269.29         90.37         9469.29         90.37          508.75         28.40         9708.75         28.40
+    PORT BUDGETS PASS
+    pass subsystem (6 engines) SLVT share        10.9%  at most 32%
+    HOLD BUFFERS PASS: the engine holds 1519 hold buffers of 124.0 um2, within 1636 and 143.4 um2
+    HOLD BUFFERS PASS: the top holds 2032 hold buffers of 159.2 um2, within 2555 and 186.9 um2
+    POWER PASS: idle standard-cell power is 6.33% of full load, within 15%
+    pass VDD: 0.383% (psel_engine) + 1.876% (psel_top) = 2.259% (at most 3.0%)
+    pass VSS: 0.380% (psel_engine) + 1.889% (psel_top) = 2.269% (at most 3.0%)
+    HANDOFF PASS: 30 views of 2 levels at 5384467 (clean), manifest build/handoff/manifest.json
+    COMPARE PASS: 29622 figures of 2135 ports at SS TT FF within the tolerance
+
+The two crossing hold slacks of flat timing at FF are 19.70 ps from
+``clk`` to ``aclk`` and 28.40 ps from ``aclk`` to ``clk`` (59.01 and 90.37
+ps at SS), and bound the offset of ``aclk`` against ``clk`` at the pins
+(*PSEL chip integration*, Clocks). Flat ``clk`` arrives at 367 to 483 ps at
+SS, skew 116.65 ps (105.52 ps with pessimism removal), and ``aclk`` at 402
+to 462 ps, skew 59.65 ps. The engine's sign-off hold slack is +0.8 ps.
+
+The top's constraint audit took 2,930 s (func) and 2,954 s (shift), and its
+checks ended 3,197 s into the top's run, against the time-out of 10,800 s.
+The engine's run took 17 minutes (20:39 to 20:56) and the top's 53 (20:56
+to 21:49), and the whole command 98 minutes. The placement pictures equal
+those in runs/.
+
 Release history and open items in detail
 ----------------------------------------
 
@@ -808,8 +878,9 @@ then of the top with ``--record``. It fails unless the engine's run passed
 whole and the top's recorded power exceeds that of its six engines.
 
 Release 1.0 is recorded in REL, release 1.1 in REL11, release 1.2 in
-REL12 and REL12R, release 1.3 in REL13, release 1.4 in REL14 and the
-release run of 1.5, which the top did not pass, in REL15 above.
+REL12 and REL12R, release 1.3 in REL13, release 1.4 in REL14, the
+release run of 1.5, which the top did not pass, in REL15 and release 1.6
+in REL16 above.
 
 The open and weak points as release 1.2 left them, in detail:
 
