@@ -215,7 +215,10 @@ limit of 18.
 
 Each engine takes one position per cycle while its output lanes have credit,
 and a new stream can follow the previous one on its engine in the next
-cycle. Six links at one byte per cycle and 1.25 GHz give 7.5 GB/s. The
+cycle. Six links at one byte per cycle and 1.25 GHz give 7.5 GB/s.
+Back-to-back streams of one position are the exception. Each sends two
+command records and the command lane carries one a cycle, so they run at one
+position every two cycles (*PSEL interface*, Latency and throughput). The
 intake buffer of 8 positions and the 8 credits of each output lane cover the
 credit round trips (about five cycles) at full rate.
 
