@@ -689,16 +689,16 @@ Ports of the top
 North links
 ~~~~~~~~~~~
 
-Each north link carries positions of one stream after another. A position
-is taken at an edge where ``candN_valid`` and ``candN_ready`` are high. The
+Each north link carries positions of one stream after another. A position is
+taken at an edge where ``candN_valid`` and ``candN_ready`` are high. The
 link's first position of a stream waits (``candN_ready`` low once its input
-register is full) until the stream is granted an engine, and the other
-positions wait only for the engine's intake credits. Once ``candN_valid`` is
-high, it, ``candN_last`` and ``candN_data`` must hold until the position is
-taken or a core reset starts. ``candN_valid`` need not be continuous; a gap
-stalls only that stream's engine, which cannot decide a position before the
-next one of its stream has arrived (the lazy estimate needs it) or the
-position is the last.
+register, which holds two positions, is full) until the stream is granted an
+engine, and the other positions wait only for the engine's intake credits.
+Once ``candN_valid`` is high, it, ``candN_last`` and ``candN_data`` must
+hold until the position is taken or a core reset starts. ``candN_valid``
+need not be continuous; a gap stalls only that stream's engine, which cannot
+decide a position before the next one of its stream has arrived (the lazy
+estimate needs it) or the position is the last.
 
 Engine binding
 ~~~~~~~~~~~~~~
